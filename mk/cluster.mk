@@ -6,11 +6,15 @@ CLUSTER_THREADS ?= 4
 CLUSTER_RUN = env THREADS=$(CLUSTER_THREADS) TILE_LIB=$(CLUSTER_TILE_LIB) TILE_FAST_LIB=$(CLUSTER_TILE_FAST_LIB) \
     TILE_LEF=$(CLUSTER_TILE_LEF) SDC=$(CLUSTER_SDC)
 
-# views of the tile and the top's constraints
-CLUSTER_TILE_LEF ?= build/tile/abt_tile.lef
-CLUSTER_TILE_LIB ?= $(wildcard build/tile/abt_tile_slow.lib)
-CLUSTER_TILE_FAST_LIB ?= $(wildcard build/tile/abt_tile_fast.lib)
-CLUSTER_TILE_GDS ?= $(wildcard build/tile/6_final.gds)
+# Views of the tile and the top's constraints. The top is implemented on the
+# tile's early views, written from its clock tree database, so that it is
+# placed and routed while the tile is routed; the abstract has the outline
+# and pins of the final one. Sign-off times the top with the final views, and
+# the GDS takes the final tile.
+CLUSTER_TILE_LEF ?= build/tile/cts_views/abt_tile.lef
+CLUSTER_TILE_LIB ?= build/tile/cts_views/abt_tile_slow.lib
+CLUSTER_TILE_FAST_LIB ?= build/tile/cts_views/abt_tile_fast.lib
+CLUSTER_TILE_GDS ?= build/tile/6_final.gds
 CLUSTER_SDC ?= flow/constraints/cluster.sdc
 
 # floorplan sizes and the planned draw of a tile in the power virus
@@ -43,7 +47,7 @@ cluster-synth:
 	    echo "cluster-synth: $$(awk "/ cells$$/ {count = \$$1} END {print count}" $(CLUSTER_DIR)/synth_stat.txt) cells in $(CLUSTER_DIR)/synth.v"'
 
 # floorplan, tile placement, pins and grid, a database after each
-cluster-floorplan: cluster-synth
+cluster-floorplan: cluster-synth tile-cts-views
 	@flow/stage.sh $(CLUSTER_DIR)/1_floorplan.hash $(CLUSTER_DIR)/synth.v $(CLUSTER_TILE_LEF) $(CLUSTER_SDC) \
 	    $(CLUSTER_SCRIPTS) flow/cluster/floorplan.tcl flow/cluster/scan_swap.tcl flow/tile/scan_swap.tcl -- \
 	    $(CLUSTER_RUN) NETLIST=$(CLUSTER_DIR)/synth.v CHANNEL=$(CLUSTER_CHANNEL) SPINE=$(CLUSTER_SPINE) \
@@ -139,7 +143,7 @@ CLUSTER_CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc
 CLUSTER_CELL_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-cluster-gds: cluster-route
+cluster-gds: cluster-route tile-final
 	@flow/stage.sh $(CLUSTER_DIR)/gds.hash $(CLUSTER_DIR)/final.def $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_GDS) -- \
 	    bash -c 'set -o pipefail; $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	        --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(CLUSTER_DIR)/klayout.lyt \

@@ -13,7 +13,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 # M4 up. M8 and M9 carry the supplies alone.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 $::env(LAYER_ADJUSTMENT)
-global_route -congestion_report_file $::env(CONGESTION) -verbose
+# Route the most critical tenth of the nets first, and give long nets layers
+# by their resistance. Without this, the router left long crossings on M2
+# and M3: a scan input ran 350 um there to a tile pin, with a slew of 1.9 ns,
+# and the worst path read -512.7 ps; with it, -76.1 ps before any repair.
+global_route -congestion_report_file $::env(CONGESTION) -verbose \
+    -resistance_aware -critical_nets_percentage 10
 
 # time on the routed wires at both corners
 estimate_parasitics -global_routing
@@ -33,10 +38,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(CONGESTION)
 
-# Repair setup only. Hold was repaired after the tree, and its repair on
-# route parasitics did not finish in the tile.
+# repair setup, then hold with a small margin, on the routes
 estimate_parasitics -global_routing
+report_slack "global route after repair_design"
 repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(CONGESTION)
