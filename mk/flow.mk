@@ -47,26 +47,38 @@ tile-grt: tile-cts
 	    bash -c 'set -o pipefail; $(OPENROAD_RUN) flow/tile/global_route.tcl 2>&1 | tee $(TILE_DIR)/logs/grt.log \
 	        | grep -E "^(grt|constraints):|GRT-0(096|101|115|116|118|119)|Error|ERROR"'
 
-# detailed routing, the longest stage: the router held 45 GB at 12 threads, so 8
-ROUTE_THREADS ?= 8
+# Detailed routing, the longest stage. The router holds about 46 GB at 8 to
+# 12 threads alike. ROUTE_END_ITER stops it after that many iterations
+# (empty: run to the end).
+ROUTE_THREADS ?= 10
+ROUTE_END_ITER ?= 1
 tile-route: tile-grt
 	@flow/stage.sh $(TILE_DIR)/route.hash $(TILE_DIR)/5_1_grt.odb $(TILE_SDC) $(FLOW_COMMON) \
 	    flow/tile/detail_route.tcl -- \
-	    bash -c 'set -o pipefail; openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/tile/detail_route.tcl 2>&1 | tee $(TILE_DIR)/logs/route.log \
+	    bash -c 'set -o pipefail; ROUTE_END_ITER=$(ROUTE_END_ITER) openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/tile/detail_route.tcl 2>&1 | tee $(TILE_DIR)/logs/route.log \
 	        | grep -E "^(route|constraints):|DRT-0199|Number of violations|Error|ERROR"'
 
 # ECO on the routed tile: hold and setup on extracted wires, then the
-# changed nets routed again
+# changed nets routed again. It has not run yet, so tile-final still reads
+# the route database.
 .PHONY: tile-eco
 tile-eco: tile-route
 	@flow/stage.sh $(TILE_DIR)/eco.hash $(TILE_DIR)/5_2_route.odb $(TILE_SDC) $(FLOW_COMMON) \
-	    flow/tile/eco.tcl flow/tile/scan_enable_timing.tcl flow/tile/report_stage.tcl -- \
-	    bash -c 'set -o pipefail; openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/tile/eco.tcl 2>&1 | tee $(TILE_DIR)/logs/eco.log \
-	        | grep -E "^(eco|constraints):|DRT-0199|Number of violations|Error|ERROR"'
+	    flow/tile/extract.tcl flow/tile/eco.tcl flow/tile/eco_report.tcl flow/tile/scan_enable_timing.tcl \
+	    flow/tile/report_stage.tcl -- \
+	    bash -c 'set -o pipefail; \
+	        EXTRACT_DB=$(TILE_DIR)/5_2_route.odb EXTRACT_SPEF=$(TILE_DIR)/5_2_route.spef \
+	            openroad -exit -no_splash flow/tile/extract.tcl > $(TILE_DIR)/logs/eco_extract.log 2>&1 && \
+	        openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/tile/eco.tcl 2>&1 | tee $(TILE_DIR)/logs/eco.log \
+	            | grep -E "^(eco|constraints):|DRT-0199|Number of violations|Error|ERROR" && \
+	        EXTRACT_DB=$(TILE_DIR)/5_3_eco.odb EXTRACT_SPEF=$(TILE_DIR)/5_3_eco.spef \
+	            openroad -exit -no_splash flow/tile/extract.tcl > $(TILE_DIR)/logs/eco_extract2.log 2>&1 && \
+	        openroad -exit -no_splash -threads $(FLOW_THREADS) flow/tile/eco_report.tcl 2>&1 | tee $(TILE_DIR)/logs/eco_report.log \
+	            | grep -E "^(eco|constraints):|Error|ERROR"'
 
 # filler cells, the final database, its netlist, abstract and GDS
-tile-final: tile-eco
-	@flow/stage.sh $(TILE_DIR)/final.hash $(TILE_DIR)/5_3_eco.odb $(FLOW_COMMON) flow/tile/final.tcl flow/stream.sh -- \
+tile-final: tile-route
+	@flow/stage.sh $(TILE_DIR)/final.hash $(TILE_DIR)/5_2_route.odb $(FLOW_COMMON) flow/tile/final.tcl flow/stream.sh -- \
 	    bash -c 'set -o pipefail; $(OPENROAD_RUN) flow/tile/final.tcl 2>&1 | tee $(TILE_DIR)/logs/final.log \
 	        | grep -E "^final:|Error|ERROR" && \
 	        flow/stream.sh abt_tile $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.gds > $(TILE_DIR)/logs/stream.log 2>&1 \

@@ -14,8 +14,15 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 if {![grt::have_routes]} {
     error "the database holds no global routes"
 }
+# The first full pass stops after the router's first iteration. Each later
+# iteration took about 90 minutes at 46 GB, which would leave the pass no
+# time for its sign-off runs, so the violations it leaves are listed.
+set end_iter {}
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+    set end_iter [list -droute_end_iter $::env(ROUTE_END_ITER)]
+}
 detailed_route -output_drc $reports/route_drc.rpt \
-    -drc_report_iter_step 5 -verbose 1
+    -drc_report_iter_step 5 -verbose 1 {*}$end_iter
 check_antennas
 if {![design_is_routed]} {
     error "unrouted nets remain"

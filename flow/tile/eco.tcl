@@ -17,15 +17,9 @@ file mkdir $reports
 set_routing_layers -signal M2-M6 -clock M4-M6
 set block [ord::get_db_block]
 
-# extract the routed wires, and time both corners on them
-proc extract_and_read {spef} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $spef
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
-}
-define_process_corner -ext_model_index 0 X
-extract_and_read build/tile/5_2_route.spef
+# time both corners on the routed wires, extracted by flow/tile/extract.tcl
+read_spef -corner slow build/tile/5_2_route.spef
+read_spef -corner fast build/tile/5_2_route.spef
 set setup_before [sta::worst_slack -max -corner slow]
 set hold_before [sta::worst_slack -min -corner fast]
 puts [format "eco: routed, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -92,10 +86,3 @@ check_supplies
 set eco_db build/tile/5_3_eco.odb
 write_db $eco_db
 puts "eco: wrote $eco_db"
-
-# time the result on extracted wires again
-extract_and_read build/tile/5_3_eco.spef
-puts [format "eco: after, setup %.1f ps, hold %.1f ps" \
-    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
-set stage eco
-source flow/tile/report_stage.tcl

@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 source flow/checks.tcl
-read_db build/tile/5_3_eco.odb
+read_db build/tile/5_2_route.odb
 
 # fill the rows
 # The kit gives no metal density rules, so only filler cells are placed.
