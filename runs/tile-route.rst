@@ -33,3 +33,36 @@ threads, or routing the tile alone on the machine, is the first thing to try
 at the next start. The run was ended with the session, so the stage has no
 result yet, and the tile has no routed database, GDS or final views. The
 DRC count, wire length and timing on extracted wires are still to be read.
+
+Second start, 8 threads
+-----------------------
+
+The stage started again on the same global route database with 8 threads
+and 24 GB of swap, and with the cluster's global route paused beside it. The
+router's memory did not follow the thread count: it held 42 GB at half of
+the first pass, as with 12 threads, and 46 GB at its end, with 8.5 GB of it
+swapped out. The first pass took 76 minutes after 12 of pin access and track
+assignment, and left 65,792 violations, most of them end-of-line keep-outs
+and shorts on M2 and M3 (``build/tile/logs/route.log`` of the run):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 65792.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0      0    641      0    347      0     73      0
+   EOL                  0      0   3693      0    844      0    346      0     29      0      3
+   Metal Spacing      662      0   1615      0   3581      0    685      0    195      0     22
+   Recheck             38      0  10544      0   6624      0   1465      0    220      0     22
+   Short                0      2   5596    193   1638     43    715     50    204     12     88
+   eolKeepOut           0      0  21096      0   2713      0   1607      0    171      0     15
+   Total wire length = 1240126 um.
+   Total wire length on LAYER M2 = 278621 um.
+   Total wire length on LAYER M3 = 460780 um.
+   Total number of vias = 2128451.
+
+The second iteration then ran at 10% of the tile in 9 minutes, about 90
+minutes an iteration, which would have left the pass no time for its GDS and
+sign-off runs before the landing. The run was stopped there. Two thirds of
+the wire lies on M2 and M3 and most violations sit there, so the next route
+starts from a global route that leaves more of M2 free (a larger layer
+adjustment there), judged at global route first.
