@@ -230,3 +230,27 @@ outline, so the plan was checked again against the new figures.
        miss stays open.
      - ``runs/tile-cts.rst``, then the flat insertion and skew
        measurement after routing
+   * - T5
+     - The cluster's first global route left long crossings on M2 and M3:
+       a scan input ran 350 um there to a tile pin with a 1.88 ns slew, and
+       the top read -512.7 ps. Its setup repair on those routes had not
+       finished after 17 minutes on 1,972 failing endpoints.
+     - high
+     - The global route takes the critical tenth of the nets first and gives
+       long nets their layers by resistance, then repairs slew, setup and
+       hold on the routes: +2.8 ps setup and +5.1 ps hold, estimates on the
+       tile's early views.
+     - ``runs/cluster-grt-2.rst``
+   * - T6
+     - The tile's detailed route holds about 46 GB at 8 to 12 threads, on a
+       47 GB machine, and each of its iterations takes 60 to 90 minutes. The
+       first iteration left 65,792 violations, most on M2 and M3, which hold
+       two thirds of the wire.
+     - high
+     - The first full pass stops the router after its second iteration and
+       lists what it leaves. The next global route leaves more of M2 free
+       and is judged at global route before the detailed route starts. Hold
+       on the routed tile is repaired by the ECO stage, which is written and
+       has not run.
+     - ``runs/tile-route.rst``; the ``routing``, ``drc`` and ``slack`` rows
+       of the pending list

@@ -48,8 +48,8 @@ tile-grt: tile-cts
 	        | grep -E "^(grt|constraints):|GRT-0(096|101|115|116|118|119)|Error|ERROR"'
 
 # Detailed routing, the longest stage. The router holds about 46 GB at 8 to
-# 12 threads alike. ROUTE_END_ITER stops it after that many iterations
-# (empty: run to the end).
+# 12 threads alike. ROUTE_END_ITER is passed as -droute_end_iter (empty: run
+# to the end); with 1 the router ran its first two iterations, 0 and 1.
 ROUTE_THREADS ?= 10
 ROUTE_END_ITER ?= 1
 tile-route: tile-grt

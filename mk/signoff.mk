@@ -38,11 +38,13 @@ signoff:
 
 # whole sign-off runs, the tile first because the cluster's levels check
 # reads its report
+SIGNOFF_RUN_JOBS ?= 8
+
 signoff-tile:
-	signoff run signoff/tile.toml --out build/signoff/tile
+	signoff run signoff/tile.toml -j $(SIGNOFF_RUN_JOBS) --record --out build/signoff/tile
 
 signoff-cluster:
-	signoff run signoff/cluster.toml --out build/signoff/cluster
+	signoff run signoff/cluster.toml -j $(SIGNOFF_RUN_JOBS) --record --out build/signoff/cluster
 
 own-checks: $(OWN_CHECKS)
 
