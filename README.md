@@ -14,19 +14,22 @@ horizontal spine (`abt_cluster`), in ASAP7 at 937.5 MHz.
 ![Placed cluster top between the tile abstracts](runs/cluster-place-4.png)
 
 The design is **not signed off**. Both levels are synthesised at full size,
-placed, and have clock trees. The tile is globally routed, and its first
-detailed route was ended with the session before it finished
-(`runs/tile-route.rst`). The cluster top is globally routed on early views of
-the tile, written from its clock tree database. No GDS and no whole
-`signoff run` exist yet, and RTL freeze has not been declared. Figures that rest on
-the tile's early views, on estimated wires or on the macros' typical-only
-views are estimates.
+placed, have clock trees and are globally routed. The RTL is frozen at
+`ec25f85` (`doc/plan.rst`, RTL freeze). The cluster top is globally routed
+with resistance-aware layers on the tile's early views
+(`runs/cluster-grt-2.rst`) and its detailed route was running at the last
+landing. The tile's detailed route takes about 46 GB and 60 to 90 minutes an
+iteration (`runs/tile-route.rst`), so its first full pass stops the router
+after two iterations; that run was in its second iteration at the last
+landing. No whole `signoff run` exists yet. Figures that rest on the tile's
+early views, on estimated wires or on the macros' typical-only views are
+estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | tile setup slack, SS, `func` | -53 ps at placement, 0 at sign-off | placed -20.3 ps; after the tree +2.7 ps; at global route +5.3 ps | `runs/tile-place.rst`; `runs/tile-cts.rst`, `runs/tile-grt.rst`, flow `6c60758` and `ec25f85` |
 | tile hold slack, FF | 0 | -23.8 ps after the tree's repair; -78.5 ps at global route, not repaired there | `runs/tile-cts.rst`, `runs/tile-grt.rst` |
-| cluster top setup slack, SS, `func` | as the tile | placed -54.7 ps, after the tree -59.4 ps, at global route -512.7 ps (scan outputs timed in `func`, no repair), estimates on the tile's early views | `runs/cluster-place-4.rst`, `runs/cluster-route-1.rst`, RTL `ec25f85` |
+| cluster top setup slack, SS, `func` | as the tile | placed -54.7 ps, after the tree -59.4 ps; at global route -512.7 ps with wires on M2 and M3, then -76.1 ps with resistance-aware layers and +2.8 ps after repair (hold +5.1 ps), estimates on the tile's early views | `runs/cluster-place-4.rst`, `runs/cluster-route-1.rst`, `runs/cluster-grt-2.rst` (flow `5b0cd93`), RTL `ec25f85` |
 | sustained rate, `pair_cycles * lanes` | at most 65,536 | 2,048 x 32 = 65,536 | bench `+test=workload`, `signoff run --only bench` at `9c90b4f` |
 | dispatch latency | at most 6 cycles | 6 (DISPATCH 5) | top unit bench at `2702754`; 5 before the broadcaster's launch register |
 | tile cells | 56,000 locked (28,000 planned) | 166,116 synthesised, 192,879 after the tree's and route's repair | `runs/tile-grt.rst` |
@@ -61,7 +64,8 @@ check, and `signoff run --early` on both levels. `.ci/run` calls it.
 | `make model` | the two Murphi models of the protocols |
 | `make tile-place` | the tile from RTL through placement |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-views` | the tile's later stages: clock tree, global and detailed route, fill, GDS and abstract, and the Liberty view of each corner |
-| `make tile-cts-views` | early views of the tile from its clock tree database, for the cluster's tree and routing (`CLUSTER_TILE_LEF`, `CLUSTER_TILE_LIB` and `CLUSTER_TILE_FAST_LIB` point the cluster at them) |
+| `make tile-eco` | hold and setup repair on the routed tile's extracted wires, and the changed nets routed again (written, not yet run, and not yet read by `tile-final`) |
+| `make tile-cts-views` | early views of the tile from its clock tree database, on which the cluster is placed and routed (the defaults of `CLUSTER_TILE_LEF`, `CLUSTER_TILE_LIB` and `CLUSTER_TILE_FAST_LIB`); sign-off times the cluster with the final views |
 | `make cluster-place` | the cluster from RTL through placement |
 | `make cluster-cts`, `cluster-grt`, `cluster-route`, `cluster-final` | the cluster's later stages to its GDS with the eight tiles |
 | `make signoff` | both levels from RTL to GDS, both whole sign-off runs and the project's own checks |
