@@ -128,12 +128,14 @@ cluster-grt: cluster-cts
 	    taskset -c $(CLUSTER_CPUS) bash -c 'openroad -no_init -exit flow/cluster/global_route.tcl > $(CLUSTER_DIR)/6_grt.log 2>&1 \
 	        || { tail -20 $(CLUSTER_DIR)/6_grt.log; exit 1; }; grep "^global route\|^Total" $(CLUSTER_DIR)/6_grt.log'
 
-# detailed route and fill, then timing on extracted wires
+# detailed route and fill, then timing on extracted wires; END_ITER is the
+# router's last iteration, counted from 0 (empty: run to the end)
+CLUSTER_ROUTE_END_ITER ?= 0
 cluster-route: cluster-grt
 	@flow/stage.sh $(CLUSTER_DIR)/7_route.hash $(CLUSTER_DIR)/6_grt.odb $(CLUSTER_SDC) $(CLUSTER_POST_PLACE) \
 	    flow/cluster/detail_route.tcl -- \
 	    $(CLUSTER_RUN) IN=$(CLUSTER_DIR)/6_grt.odb OUT=$(CLUSTER_DIR)/final.odb DEF=$(CLUSTER_DIR)/final.def \
-	    DRC=$(CLUSTER_DIR)/7_route_drc.rpt REPORT=$(CLUSTER_DIR)/7_route.rpt \
+	    DRC=$(CLUSTER_DIR)/7_route_drc.rpt REPORT=$(CLUSTER_DIR)/7_route.rpt END_ITER=$(CLUSTER_ROUTE_END_ITER) \
 	    taskset -c $(CLUSTER_CPUS) bash -c 'openroad -no_init -exit flow/cluster/detail_route.tcl > $(CLUSTER_DIR)/7_route.log 2>&1 \
 	        || { tail -20 $(CLUSTER_DIR)/7_route.log; exit 1; }; grep "^detail route" $(CLUSTER_DIR)/7_route.log'
 

@@ -49,9 +49,9 @@ tile-grt: tile-cts
 
 # Detailed routing, the longest stage. The router holds about 46 GB at 8 to
 # 12 threads alike. ROUTE_END_ITER is passed as -droute_end_iter (empty: run
-# to the end); with 1 the router ran its first two iterations, 0 and 1.
+# to the end); it is the last iteration run, counted from 0.
 ROUTE_THREADS ?= 10
-ROUTE_END_ITER ?= 1
+ROUTE_END_ITER ?= 0
 tile-route: tile-grt
 	@flow/stage.sh $(TILE_DIR)/route.hash $(TILE_DIR)/5_1_grt.odb $(TILE_SDC) $(FLOW_COMMON) \
 	    flow/tile/detail_route.tcl -- \

@@ -10,7 +10,14 @@ source $platform/setRC.tcl
 
 # route on the global route's guides
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $::env(DRC) -verbose 1
+# The first full pass stops after the router's first iteration
+# (END_ITER=0), so that the cluster has a routed database at the landing;
+# the violations it leaves are listed.
+set end_iter {}
+if {[info exists ::env(END_ITER)] && $::env(END_ITER) ne ""} {
+    set end_iter [list -droute_end_iter $::env(END_ITER)]
+}
+detailed_route -output_drc $::env(DRC) -verbose 1 {*}$end_iter
 check_antennas
 
 # Fill the empty sites once the wires are down. Decap cells go first, because

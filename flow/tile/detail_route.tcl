@@ -14,9 +14,10 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 if {![grt::have_routes]} {
     error "the database holds no global routes"
 }
-# The first full pass stops after the router's first iteration. Each later
-# iteration took about 90 minutes at 46 GB, which would leave the pass no
-# time for its sign-off runs, so the violations it leaves are listed.
+# The first full pass stops after the router's first iteration
+# (ROUTE_END_ITER=0). Each iteration took 60 to 90 minutes at 46 GB, and the
+# second was ended by the kernel for lack of memory, so the violations that
+# the first leaves are listed.
 set end_iter {}
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
     set end_iter [list -droute_end_iter $::env(ROUTE_END_ITER)]
