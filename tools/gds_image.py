@@ -1,0 +1,67 @@
+"""Picture of a GDS's metal layers, for the run records
+
+klayout -b -r tools/gds_image.py -rd gds=FILE -rd out=FILE.png [-rd width=1600]
+
+Draws M1 to M9 of the ASAP7 layer map (GDS layer 19 is M1, 20 to 90 in steps
+of 10 are M2 to M9, 100 is the boundary) in fixed colours, with the whole top
+cell in view. It fails when the file holds none of those layers.
+"""
+
+import sys
+
+import pya
+
+LAYERS = [
+    ("boundary", 100, 0, 0x808080),
+    ("M1", 19, 0, 0x3050ff),
+    ("M2", 20, 0, 0x20c0ff),
+    ("M3", 30, 0, 0x30d060),
+    ("M4", 40, 0, 0xe0d020),
+    ("M5", 50, 0, 0xff8020),
+    ("M6", 60, 0, 0xff3030),
+    ("M7", 70, 0, 0xd040d0),
+    ("M8", 80, 0, 0x9060ff),
+    ("M9", 90, 0, 0x60ffd0),
+]
+
+
+def main():
+    gds = globals().get("gds")
+    out = globals().get("out")
+    width = int(globals().get("width", "1600"))
+    if not gds or not out:
+        print("gds_image: FAIL give -rd gds=FILE -rd out=FILE.png")
+        sys.exit(1)
+    view = pya.LayoutView()
+    view.load_layout(gds, False)
+    view.clear_layers()
+    cellview = view.cellview(0)
+    layout = cellview.layout()
+    drawn = 0
+    for name, layer, datatype, colour in LAYERS:
+        index = layout.find_layer(layer, datatype)
+        if index is None:
+            continue
+        props = pya.LayerPropertiesNode()
+        props.source = f"{layer}/{datatype}@1"
+        props.name = name
+        props.fill_color = colour
+        props.frame_color = colour
+        props.dither_pattern = 1 if name != "boundary" else 5
+        props.transparent = False
+        view.insert_layer(view.end_layers(), props)
+        drawn += 1
+    if drawn == 0:
+        print(f"gds_image: FAIL no metal layer of the ASAP7 map in {gds}")
+        sys.exit(1)
+    view.max_hier()
+    view.zoom_fit()
+    box = cellview.cell.dbbox()
+    height = max(200, int(width * box.height() / max(box.width(), 1e-9)))
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.save_image(out, width, height)
+    print(f"gds_image: wrote {out}, {drawn} layers, {box.width():.1f} x {box.height():.1f} um")
+
+
+main()
