@@ -66,3 +66,19 @@ sign-off runs before the landing. The run was stopped there. Two thirds of
 the wire lies on M2 and M3 and most violations sit there, so the next route
 starts from a global route that leaves more of M2 free (a larger layer
 adjustment there), judged at global route first.
+
+Third and fourth starts
+-----------------------
+
+The third start, with 10 threads and the router set to end after its second
+iteration (``-droute_end_iter 1``), ran beside the cluster's detailed route.
+Its first iteration took 58 minutes after 12 of pin access and left the same
+65,792 violations. In the second iteration, at about 59 GB of virtual memory,
+the kernel ended it for lack of memory (``Out of memory: Killed process``,
+anon-rss 37 GB), so the stage had no result.
+
+The fourth start stops after the first iteration (``ROUTE_END_ITER=0``), with
+24 GB more swap. It was at 90% of that iteration, with 37,218 violations
+counted so far, when the work landed, and the cluster's detailed route was
+running beside it. The tile therefore still has no routed database, GDS or
+final views at this landing.

@@ -17,13 +17,13 @@ The design is **not signed off**. Both levels are synthesised at full size,
 placed, have clock trees and are globally routed. The RTL is frozen at
 `ec25f85` (`doc/plan.rst`, RTL freeze). The cluster top is globally routed
 with resistance-aware layers on the tile's early views
-(`runs/cluster-grt-2.rst`) and its detailed route was running at the last
-landing. The tile's detailed route takes about 46 GB and 60 to 90 minutes an
-iteration (`runs/tile-route.rst`), so its first full pass stops the router
-after two iterations; that run was in its second iteration at the last
-landing. No whole `signoff run` exists yet. Figures that rest on the tile's
-early views, on estimated wires or on the macros' typical-only views are
-estimates.
+(`runs/cluster-grt-2.rst`). Neither level has a routed database or GDS yet:
+the tile's detailed route holds about 46 GB and takes 60 to 90 minutes an
+iteration, and one start was ended by the kernel for lack of memory
+(`runs/tile-route.rst`). Both detailed routes, each stopped after the
+router's first iteration, were running at the last landing. No whole
+`signoff run` exists yet. Figures that rest on the tile's early views, on
+estimated wires or on the macros' typical-only views are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
