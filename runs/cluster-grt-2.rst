@@ -46,3 +46,16 @@ the worst in the broadcaster's stage 7 (``bc_data[17]``).
 The top's clock insertion is unchanged by this stage, and the figures rest on
 the tile's early views, whose latency is estimated. Sign-off times the top
 with the final views.
+
+Detailed route on this database
+-------------------------------
+
+``make cluster-route``, stopped after the router's first iteration
+(``CLUSTER_ROUTE_END_ITER=0``), routed 1,063,894 um of wire in 100 minutes
+(peak 9.3 GB, 4 threads, beside the tile's route) and left 24,885
+violations, most of them on M2 and M3 (4,044 and 2,937 to be checked again,
+1,764 and 379 shorts). The stage then stopped in filler placement with
+``DPL-0050 No fillers found for RVTN``: the rows are hybrid and only LVT
+fillers were listed. The stage now lists the fillers and decaps of every
+flavour and writes the routed database before filling, but has not run
+again.

@@ -78,7 +78,17 @@ the kernel ended it for lack of memory (``Out of memory: Killed process``,
 anon-rss 37 GB), so the stage had no result.
 
 The fourth start stops after the first iteration (``ROUTE_END_ITER=0``), with
-24 GB more swap. It was at 90% of that iteration, with 37,218 violations
-counted so far, when the work landed, and the cluster's detailed route was
-running beside it. The tile therefore still has no routed database, GDS or
-final views at this landing.
+24 GB more swap, beside the cluster's detailed route. It wrote
+``build/tile/5_2_route.odb`` after 72 minutes of routing (peak 41.5 GB),
+with the same 65,792 violations, 1,240,126 um of wire and 2,128,451 vias as
+the second start.
+
+``make tile-final`` first stopped on ``find_physical_only_masters``, which is
+a procedure of the stock flow and not of OpenROAD; the stage now lists the
+tap, filler and decap masters itself. It then wrote ``6_final.odb``,
+``6_final.v``, ``abt_tile.lef`` and ``6_final.gds`` (357 MB). Its picture,
+drawn by ``tools/gds_image.py`` from the GDS, is ``tile-route-3.png``. The
+final abstract's obstructions reach 216.365 um in y, against 216.023 um in
+the early abstract from the tree database on which the cluster is placed,
+so the cluster is still to be checked against the final one. No timing view,
+extraction or sign-off run of the routed tile has been made yet.

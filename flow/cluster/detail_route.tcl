@@ -19,11 +19,17 @@ if {[info exists ::env(END_ITER)] && $::env(END_ITER) ne ""} {
 }
 detailed_route -output_drc $::env(DRC) -verbose 1 {*}$end_iter
 check_antennas
+write_db $::env(OUT).routed
 
 # Fill the empty sites once the wires are down. Decap cells go first, because
 # they also steady the rails beside the spine's long drivers.
+# The rows are hybrid, so every threshold flavour needs its own fillers
+# (DPL-0050 stopped the first route here with none for RVT).
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    DECAPx1_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+    DECAPx1_ASAP7_75t_R DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL
+    DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

@@ -27,6 +27,15 @@ puts "final: renamed $renamed scan enable nets"
 # write the views of the layout
 write_db build/tile/6_final.odb
 write_def build/tile/6_final.def
-write_verilog -remove_cells [find_physical_only_masters] build/tile/6_final.v
+# leave the physical-only cells (taps and fill) out of the netlist
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical build/tile/6_final.v
 write_abstract_lef -bloat_occupied_layers build/tile/abt_tile.lef
 puts "final: wrote build/tile/6_final.odb, .def, .v and abt_tile.lef"

@@ -15,15 +15,17 @@ horizontal spine (`abt_cluster`), in ASAP7 at 937.5 MHz.
 
 The design is **not signed off**. Both levels are synthesised at full size,
 placed, have clock trees and are globally routed. The RTL is frozen at
-`ec25f85` (`doc/plan.rst`, RTL freeze). The cluster top is globally routed
-with resistance-aware layers on the tile's early views
-(`runs/cluster-grt-2.rst`). Neither level has a routed database or GDS yet:
-the tile's detailed route holds about 46 GB and takes 60 to 90 minutes an
-iteration, and one start was ended by the kernel for lack of memory
-(`runs/tile-route.rst`). Both detailed routes, each stopped after the
-router's first iteration, were running at the last landing. No whole
-`signoff run` exists yet. Figures that rest on the tile's early views, on
-estimated wires or on the macros' typical-only views are estimates.
+`ec25f85` (`doc/plan.rst`, RTL freeze). The tile has a first routed database
+and GDS, with the router stopped after its first iteration and 65,792
+violations left (`runs/tile-route.rst`, picture `runs/tile-route-3.png`).
+The cluster top is globally routed with resistance-aware layers on the
+tile's early views (`runs/cluster-grt-2.rst`); its first detailed route left
+24,885 violations after one iteration and then stopped in filler placement,
+so it has no database yet. No whole `signoff run` exists yet. Figures that
+rest on the tile's early views, on estimated wires or on the macros'
+typical-only views are estimates.
+
+![Routed tile, first iteration of the router](runs/tile-route-3.png)
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
