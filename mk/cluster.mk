@@ -3,6 +3,10 @@
 CLUSTER_DIR := build/cluster
 CLUSTER_CPUS ?= 8-11
 CLUSTER_THREADS ?= 4
+# The detailed route is the longest stage and runs beside the tile's views,
+# so it has cores of its own; its thread count is pinned like the others.
+CLUSTER_ROUTE_CPUS ?= 8-14
+CLUSTER_ROUTE_THREADS ?= 7
 CLUSTER_RUN = env THREADS=$(CLUSTER_THREADS) TILE_LIB=$(CLUSTER_TILE_LIB) TILE_FAST_LIB=$(CLUSTER_TILE_FAST_LIB) \
     TILE_LEF=$(CLUSTER_TILE_LEF) SDC=$(CLUSTER_SDC)
 
@@ -134,9 +138,9 @@ CLUSTER_ROUTE_END_ITER ?= 0
 cluster-route: cluster-grt
 	@flow/stage.sh $(CLUSTER_DIR)/7_route.hash $(CLUSTER_DIR)/6_grt.odb $(CLUSTER_SDC) $(CLUSTER_POST_PLACE) \
 	    flow/cluster/detail_route.tcl -- \
-	    $(CLUSTER_RUN) IN=$(CLUSTER_DIR)/6_grt.odb OUT=$(CLUSTER_DIR)/final.odb DEF=$(CLUSTER_DIR)/final.def \
-	    DRC=$(CLUSTER_DIR)/7_route_drc.rpt REPORT=$(CLUSTER_DIR)/7_route.rpt END_ITER=$(CLUSTER_ROUTE_END_ITER) \
-	    taskset -c $(CLUSTER_CPUS) bash -c 'openroad -no_init -exit flow/cluster/detail_route.tcl > $(CLUSTER_DIR)/7_route.log 2>&1 \
+	    $(CLUSTER_RUN) THREADS=$(CLUSTER_ROUTE_THREADS) IN=$(CLUSTER_DIR)/6_grt.odb OUT=$(CLUSTER_DIR)/final.odb \
+	    DEF=$(CLUSTER_DIR)/final.def DRC=$(CLUSTER_DIR)/7_route_drc.rpt REPORT=$(CLUSTER_DIR)/7_route.rpt \
+	    END_ITER=$(CLUSTER_ROUTE_END_ITER) taskset -c $(CLUSTER_ROUTE_CPUS) bash -c 'openroad -no_init -exit flow/cluster/detail_route.tcl > $(CLUSTER_DIR)/7_route.log 2>&1 \
 	        || { tail -20 $(CLUSTER_DIR)/7_route.log; exit 1; }; grep "^detail route" $(CLUSTER_DIR)/7_route.log'
 
 # Stream the cluster with the tiles' and the cells' GDS. The layer file
@@ -145,12 +149,15 @@ CLUSTER_CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc
 CLUSTER_CELL_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
+# The SRAM macros have no layout in the kit (their abstracts are black
+# boxes), so their cells stay empty inside the tile's GDS, as in the tile's
+# own stream.
 cluster-gds: cluster-route tile-final
 	@flow/stage.sh $(CLUSTER_DIR)/gds.hash $(CLUSTER_DIR)/final.def $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_GDS) -- \
 	    bash -c 'set -o pipefail; $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	        --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(CLUSTER_DIR)/klayout.lyt \
 	        --lef-files $(CLUSTER_CELL_LEF) $(abspath $(CLUSTER_TILE_LEF)) --reference-dir $(CLUSTER_DIR) && \
-	    env GDS_ALLOW_EMPTY=$(if $(CLUSTER_TILE_GDS),,abt_tile) klayout -zz -rd design_name=abt_cluster \
+	    env GDS_ALLOW_EMPTY="$(if $(CLUSTER_TILE_GDS),fakeram.*,abt_tile|fakeram.*)" klayout -zz -rd design_name=abt_cluster \
 	        -rd in_def=$(CLUSTER_DIR)/final.def -rd in_files="$(CLUSTER_CELL_GDS) $(CLUSTER_TILE_GDS)" \
 	        -rd seal_file="" -rd out_file=$(CLUSTER_DIR)/final.gds -rd tech_file=$(CLUSTER_DIR)/klayout.lyt \
 	        -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(CLUSTER_DIR)/gds.log 2>&1 \
