@@ -4,6 +4,50 @@ source flow/setup.tcl
 source flow/checks.tcl
 read_db build/tile/5_2_route.odb
 
+# The scan stitch moves each scan_out port off the tie cell that the RTL
+# gave it, and leaves the tie's output buffer driving a net that keeps the
+# port's name. In the written netlist that net reads as a second driver of
+# the port (signoff structure, drivers). Remove those buffers and ties and
+# their nets, wires included, before the rows are filled.
+set block [ord::get_db_block]
+set idle {}
+foreach net [$block getNets] {
+    if {[string match {scan_out\[*\]} [$net getName]] && [llength [$net getBTerms]] == 0} {
+        lappend idle $net
+    }
+}
+set cleared 0
+while {[llength $idle] > 0} {
+    set idle [lassign $idle old_net]
+    if {[llength [$old_net getBTerms]] > 0} continue
+    set drivers {}
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0} continue
+    foreach driver $drivers {
+        if {![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
+            error "final: [$old_net getName] is driven by [$driver getName], not a tie or buffer"
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend idle [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+        incr cleared
+    }
+    if {[llength [$old_net getITerms]] == 0} {
+        odb::dbNet_destroy $old_net
+    }
+}
+puts "final: removed $cleared tie and buffer cells left on the scan outputs"
+
 # fill the rows
 # The kit gives no metal density rules, so only filler cells are placed.
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
