@@ -24,7 +24,7 @@ model = ["tb/cells/fakeram7_256x32.sv"]
 # modes
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/tile.sdc"]
+sdc = ["flow/constraints/tile.sdc", "flow/constraints/tile_func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -128,6 +128,14 @@ set_timing_derate -cell_delay -late 1.10 $sram_cells
 if {$stage eq "final"} {
     set_propagated_clock [all_clocks]
 }
+# Functional mode holds scan_en at 0, as sign-off's func mode does.
+if {$mode eq "func"} {
+    set func_sdc [flat_setting FLAT_FUNC_SDC flow/constraints/cluster_func.sdc]
+    if {![file isfile $func_sdc] || [catch {source $func_sdc} message]} {
+        flat_fail "cannot read $func_sdc"
+    }
+    puts "$flat_name: read $func_sdc"
+}
 puts "$flat_name: read $sdc for $mode"
 
 # Every loaded net must carry parasitics once the layout is final.
