@@ -63,7 +63,14 @@
     "seconds": 40,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=sparse +seed=2",
+      "+test=stalls +seed=3",
+      "+test=reset_traffic +seed=4",
+      "+test=reset_min +seed=5",
+      "+test=registers +seed=6",
+      "+test=two_pass +seed=7",
+      "+test=errors +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

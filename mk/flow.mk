@@ -11,7 +11,7 @@ OPENROAD_RUN := openroad -exit -no_splash -threads $(FLOW_THREADS)
 
 # synthesis, the cell counts printed from the flow's statistics
 tile-synth:
-	@flow/stage.sh $(TILE_DIR)/synth.hash $(TILE_RTL) designs/tile.json flow/synth/asap7.mk flow/synth/tile.mk \
+	@flow/stage.sh $(TILE_DIR)/synth.hash $(TILE_RTL) flow/synth/asap7.mk flow/synth/tile.mk \
 	    flow/synth/run.sh $(TILE_SDC) -- \
 	    env FLOW_THREADS=$(FLOW_THREADS) flow/synth/run.sh tile designs/tile.json
 	@grep -E "^ +[0-9]+ +[0-9.E+]+ cells$$" $(TILE_DIR)/synth_stat.txt | tail -1 | awk '{print "tile-synth: " $$1 " cells"}'
