@@ -233,8 +233,18 @@ module abt_tile_regs #(
         end
     end
 
+    // Assertions are judged once the reset has been low here. The reset
+    // comes through register stages of the top, which start at any value.
+    // The flag drives no logic, and synthesis removes it.
+    logic reset_seen = 1'b0;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // the bus holds one request at a time
-    one_request: assert property (@(posedge clk) disable iff (!rst_n)
+    one_request: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         !request | (state == IDLE));
 
 endmodule
