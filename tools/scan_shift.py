@@ -145,9 +145,10 @@ def main():
     # Verilator refuses an instance named like a net, which the flow's
     # buffer trees produce, so the bench reads copies with every cell
     # instance renamed.
+    # Both levels' netlists may share a file name, so each copy is numbered.
     copies = []
-    for path in netlists:
-        copy = out / pathlib.Path(path).name
+    for index, path in enumerate(netlists):
+        copy = out / f"netlist{index}_{pathlib.Path(path).name}"
         text = pathlib.Path(path).read_text()
         text = CELL_INSTANCE.sub(lambda match: f"{match.group(1)}{match.group(2)}_cell{match.group(3)}", text)
         copy.write_text(text)
