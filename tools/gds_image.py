@@ -1,10 +1,12 @@
 """Picture of a GDS's metal layers, for the run records
 
 klayout -b -r tools/gds_image.py -rd gds=FILE -rd out=FILE.png [-rd width=1600]
+    [-rd layers=M1,M2,...]
 
 Draws M1 to M9 of the ASAP7 layer map (GDS layer 19 is M1, 20 to 90 in steps
 of 10 are M2 to M9, 100 is the boundary) in fixed colours, with the whole top
-cell in view. It fails when the file holds none of those layers.
+cell in view, or only the layers named (the boundary is always drawn). It
+fails when the file holds none of them, or when a name is no layer here.
 """
 
 import sys
@@ -29,6 +31,13 @@ def main():
     gds = globals().get("gds")
     out = globals().get("out")
     width = int(globals().get("width", "1600"))
+    wanted = None
+    if globals().get("layers"):
+        wanted = set(globals().get("layers").split(","))
+        unknown = wanted - {name for name, _, _, _ in LAYERS}
+        if unknown:
+            print(f"gds_image: FAIL no layer named {', '.join(sorted(unknown))}")
+            sys.exit(1)
     if not gds or not out:
         print("gds_image: FAIL give -rd gds=FILE -rd out=FILE.png")
         sys.exit(1)
@@ -39,6 +48,8 @@ def main():
     layout = cellview.layout()
     drawn = 0
     for name, layer, datatype, colour in LAYERS:
+        if wanted is not None and name != "boundary" and name not in wanted:
+            continue
         index = layout.find_layer(layer, datatype)
         if index is None:
             continue
@@ -51,7 +62,7 @@ def main():
         props.transparent = False
         view.insert_layer(view.end_layers(), props)
         drawn += 1
-    if drawn == 0:
+    if drawn == 0 or (wanted is not None and drawn == 1):
         print(f"gds_image: FAIL no metal layer of the ASAP7 map in {gds}")
         sys.exit(1)
     view.max_hier()
