@@ -92,3 +92,44 @@ final abstract's obstructions reach 216.365 um in y, against 216.023 um in
 the early abstract from the tree database on which the cluster is placed,
 so the cluster is still to be checked against the final one. No timing view,
 extraction or sign-off run of the routed tile has been made yet.
+
+Global route trials for the next route
+--------------------------------------
+
+Two trials read the tile's clock tree database (``4_cts.odb``) and ran only
+pin access and the first global route, with 7 threads, to see how far a
+larger layer adjustment on M2 and M3 moves wire to M4 to M6 (scripts in
+``build/tile/try_grt``, not part of the flow). The stage's own setting is
+0.25 on M2 to M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - adjustment M2 / M3 / M4 to M6
+     - M2 demand
+     - M3 demand
+     - M4 / M5 demand
+     - overflow
+     - wire (um)
+   * - 0.25 / 0.25 / 0.25 (the stage, ``grt.log``)
+     - 564,951
+     - 766,240
+     - 361,982 / 215,802
+     - 0
+     - 1,539,508
+   * - 0.5 / 0.4 / 0.15
+     - 404,570
+     - 663,588
+     - 507,544 / 327,730
+     - 64 (M3, M5)
+     - 1,549,754
+   * - 0.4 / 0.3 / 0.15
+     - 480,468
+     - 724,595
+     - 433,680 / 249,132
+     - 0
+     - 1,532,643
+
+The third setting takes 15% of the demand off M2 with no overflow and no
+longer wire, and is the one to route next. Whether it lowers the router's
+violations and memory is not known until a detailed route runs on it.
