@@ -247,10 +247,53 @@ outline, so the plan was checked again against the new figures.
        first iteration left 65,792 violations, most on M2 and M3, which hold
        two thirds of the wire.
      - high
-     - The first full pass stops the router after its second iteration and
+     - The first full pass stops the router after its first iteration and
        lists what it leaves. The next global route leaves more of M2 free
        and is judged at global route before the detailed route starts. Hold
        on the routed tile is repaired by the ECO stage, which is written and
        has not run.
      - ``runs/tile-route.rst``; the ``routing``, ``drc`` and ``slack`` rows
        of the pending list
+   * - T7
+     - The tile's first whole sign-off run found 16 ``scan_out`` ports with
+       drivers that can fight. The scan stitch moves each port to its chain
+       but leaves the RTL's tie cell and output buffer driving a net that
+       keeps the port's name, and the written netlist joins the two.
+     - medium
+     - The tile's final stage removes those buffers and ties, and their nets
+       and wires, before the rows are filled, as the cluster's stitch already
+       does. The stage has not run again since.
+     - ``runs/signoff-1.rst``; the ``structure`` row of the pending list
+   * - T8
+     - Sign-off's ``func`` mode timed ``scan_en`` at the functional period
+       against the 60% port budget, and the tile read -304.9 ps at SS from
+       ``scan_en`` to the clock gates' test enables.
+     - medium
+     - Sign-off's ``func`` mode of each level reads a second SDC that holds
+       ``scan_en`` at 0, as functional operation does; ``shift`` holds it at
+       1. Its transitions between shift and capture are timed in no mode,
+       and the flow still repairs hold from it.
+     - the cluster's first whole run (``runs/signoff-1.rst``); the tile's
+       next run
+   * - T9
+     - The tile's sign-off reached 88.8% of lines, 87.0% of branches and 23
+       of 30 mutants, because its bench entry listed the workload run alone.
+     - medium
+     - The tile's bench entry lists the cluster bench's eight runs.
+       ``signoff run --only coverage,mutants`` on the tile then read 97.4% of
+       lines, 97.7% of branches, 26 of 30 mutants and 16 of 20 in control
+       logic.
+     - ``runs/signoff-1.rst``
+   * - T10
+     - The cluster's gate-level runs from random starts stopped on the
+       ``one_request`` assertion of a tile's register block at 1,000 ps,
+       before the reset had reached the tile through the top's three reset
+       stages.
+     - low
+     - The register block's assertion is judged once its reset has been
+       low, through a flag that drives no logic; the netlists from synthesis
+       are unchanged. The same flag in four more blocks passed every
+       gate-level run but changed the synthesised accumulator, so it waits
+       for the tile's next pass from synthesis (``doc/plan.rst``, RTL
+       freeze).
+     - ``runs/signoff-1.rst``

@@ -80,3 +80,22 @@ check-scan-cluster:
 check-fourstate:
 	$(call run_check,fourstate,$(CHECKS_DIR)/fourstate.log,\
 	    python3 tools/fourstate.py --out $(CHECKS_DIR)/fourstate)
+
+# IR drop maps of both rails of each level, drawn from the voltage files of
+# the sign-off runs' ir check at the supply that the check's log states
+.PHONY: ir-maps
+# (a run of the ir check alone, with its own --out, is named by
+# IR_MAP_TILE_RUN or IR_MAP_CLUSTER_RUN).
+IR_MAP_DIR := build/ir_maps
+IR_MAP_TILE_RUN ?= build/signoff/tile
+IR_MAP_CLUSTER_RUN ?= build/signoff/cluster
+ir-maps:
+	@mkdir -p $(IR_MAP_DIR)
+	@for level in tile cluster; do for net in VDD VSS; do \
+	    if [ $$level = tile ]; then dir=$(IR_MAP_TILE_RUN)/ir; extra="--scale 3"; \
+	    else dir=$(IR_MAP_CLUSTER_RUN)/ir; extra="--scale 1 --bumps $(CLUSTER_DIR)/bumps/bumps.csv"; fi; \
+	    supply=$$(awk -F: '/^Supply voltage/ {sub(/ *V$$/, "", $$2); print $$2 + 0; exit}' $$dir/$$net.log) || exit 1; \
+	    [ -n "$$supply" ] || { echo "ir-maps: no supply voltage in $$dir/$$net.log"; exit 1; }; \
+	    python3 tools/ir_map.py $$dir/$$net.voltage.csv --supply $$supply --net $$net --bin 2 $$extra \
+	        --out $(IR_MAP_DIR)/$$level-$$net.png || exit 1; \
+	done; done

@@ -46,3 +46,9 @@ views one corner at a time; its figures are in the cluster's sign-off
 record. The violations are two thirds on M2 and M3, as in the tile, with
 end-of-line keep-outs the largest group. More router iterations are the
 next step; the stage passes ``CLUSTER_ROUTE_END_ITER`` to the router.
+
+``make cluster-gds`` then streamed the top with the tile's GDS of flow
+``5330bca`` (489 MB). Its first start stopped because the SRAM cells, which
+have no layout in the kit, were empty; the stage now allows them empty, as
+the tile's own stream does. ``cluster-route-2.png`` is the GDS drawn by
+``tools/gds_image.py`` on M2 to M7 (the M8 and M9 mesh covers the rest).

@@ -13,35 +13,44 @@ horizontal spine (`abt_cluster`), in ASAP7 at 937.5 MHz.
 
 ![Placed cluster top between the tile abstracts](runs/cluster-place-4.png)
 
-The design is **not signed off**. Both levels are synthesised at full size,
-placed, have clock trees and are globally routed. The RTL is frozen at
-`ec25f85` (`doc/plan.rst`, RTL freeze). The tile has a first routed database
-and GDS, with the router stopped after its first iteration and 65,792
-violations left (`runs/tile-route.rst`, picture `runs/tile-route-3.png`).
-The cluster top is globally routed with resistance-aware layers on the
-tile's early views (`runs/cluster-grt-2.rst`); its first detailed route left
-24,885 violations after one iteration and then stopped in filler placement,
-so it has no database yet. No whole `signoff run` exists yet. Figures that
-rest on the tile's early views, on estimated wires or on the macros'
-typical-only views are estimates.
+The design is **not signed off**. Both levels are routed, with the router
+stopped after its first iteration, and both have a GDS; the cluster's GDS
+holds the eight tiles (`runs/tile-route.rst`, `runs/cluster-route-2.rst`).
+The RTL is frozen at `ec25f85` with one later change to an assertion that
+leaves the netlists unchanged (`doc/plan.rst`, RTL freeze). The first whole
+`signoff run` of the tile finished (SIGNOFF FAIL); the cluster's ran every
+check but DRC, which would have taken about 11 hours, and was stopped for
+the landing, with LVS, IR drop and routing then run on their own
+(`runs/signoff-1.rst`). Every miss is listed in `signoff/pending`. Most of
+them come from the routes' unfinished iterations (shorts, spacing) and from
+hold, which no ECO has repaired yet.
 
 ![Routed tile, first iteration of the router](runs/tile-route-3.png)
 
+![Routed cluster with its eight tiles, M2 to M7](runs/cluster-route-2.png)
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile setup slack, SS, `func` | -53 ps at placement, 0 at sign-off | placed -20.3 ps; after the tree +2.7 ps; at global route +5.3 ps | `runs/tile-place.rst`; `runs/tile-cts.rst`, `runs/tile-grt.rst`, flow `6c60758` and `ec25f85` |
-| tile hold slack, FF | 0 | -23.8 ps after the tree's repair; -78.5 ps at global route, not repaired there | `runs/tile-cts.rst`, `runs/tile-grt.rst` |
-| cluster top setup slack, SS, `func` | as the tile | placed -54.7 ps, after the tree -59.4 ps; at global route -512.7 ps with wires on M2 and M3, then -76.1 ps with resistance-aware layers and +2.8 ps after repair (hold +5.1 ps), estimates on the tile's early views | `runs/cluster-place-4.rst`, `runs/cluster-route-1.rst`, `runs/cluster-grt-2.rst` (flow `5b0cd93`), RTL `ec25f85` |
+| tile setup slack, SS, `func` | -53 ps at placement, 0 at sign-off | sign-off -304.9 ps, all of it from `scan_en` to the clock gates, which `func` now holds at 0 (not yet rerun); at global route +5.3 ps | `runs/signoff-1.rst` (layout `5330bca`); `runs/tile-grt.rst` |
+| tile hold slack, FF | 0 | sign-off -75.1 ps at FF and -76.3 ps at SS on scan shift paths, no ECO yet | `runs/signoff-1.rst` (layout `5330bca`) |
+| cluster top setup slack, SS, `func` | as the tile | sign-off -194.0 ps (scan input to a tile) on the tile's final views; hold -179.3 ps at SS (tile drain outputs to the collector) | `runs/signoff-1.rst` (layout `55fe410`, tile `5330bca`) |
 | sustained rate, `pair_cycles * lanes` | at most 65,536 | 2,048 x 32 = 65,536 | bench `+test=workload`, `signoff run --only bench` at `9c90b4f` |
 | dispatch latency | at most 6 cycles | 6 (DISPATCH 5) | top unit bench at `2702754`; 5 before the broadcaster's launch register |
 | tile cells | 56,000 locked (28,000 planned) | 166,116 synthesised, 192,879 after the tree's and route's repair | `runs/tile-grt.rst` |
 | top cells | 36,000 locked (54,000 allowed in synthesis) | 43,075 synthesised | `make cluster-synth` at `ec25f85` |
-| SLVT share of instances | at most 35% | 27.2% of the tile at global route | `runs/tile-grt.rst` |
+| SLVT share of instances | at most 35% | 27.2% of the tile, 27.4% of the top (final netlists) | `make check-slvt-share`, `runs/signoff-1.rst` |
 | static IR drop, top share at power-virus power | 1.7% (10.7 mV) | 0.75% (4.72 mV), estimate with tiles as current sources | `runs/cluster-ir-estimate.rst` |
-| static IR drop per rail, whole cluster at 1.25 times | 3% | not run | |
+| static IR drop per rail, tile | 0.7% | 3.01 mV on VDD (0.48%), 3.26 mV on VSS (0.52%) at SS on the workload | `runs/signoff-1.rst` (layout `5330bca`) |
+| static IR drop, top share at power-virus power, sign-off | 1.7% | 12.19 mV on VDD (1.93%) at 764 mW, each tile at 93 mW, worst at the tiles' single feed points | `signoff run --only ir`, `runs/signoff-1.rst` (layout `55fe410`) |
 | clock insertion and skew, cluster pin to every flop and SRAM | 595 ps, 100 ps | not yet flat; tile registers 344 to 461 ps from the tile pin (share 260 ps), tile pins 274 to 441 ps and top registers 704 to 902 ps from the cluster pin (share 310 ps), estimates | `runs/tile-cts.rst`, `runs/cluster-route-1.rst` |
-| mutants caught, cluster bench | 26 of 30, 14 of 20 in control | 25 of 30, 16 of 20 in control | `signoff run --only mutants` on a clean clone of `fbf4da1` |
-| coverage of the RTL, cluster bench | 90% of lines and of branches | 97.6% of lines, 97.1% of branches | `signoff run --only coverage` on a clean clone of `fbf4da1` |
+| mutants caught | 26 of 30, 14 of 20 in control | cluster 25 of 30 and 16 of 20; tile 26 of 30 and 16 of 20 | cluster's whole run and the tile's `--only coverage,mutants` run, `runs/signoff-1.rst` |
+| coverage of the RTL | 90% of lines and of branches | cluster passes (whole run); tile 97.4% of lines, 97.7% of branches | `runs/signoff-1.rst` |
+| scan chains flushed, final netlists | every chain | tile 16 of 16 (1,461 to 1,462 flops); cluster 136 of 136 (top 8 of 1,068 to 1,069) | `make check-scan-tile`, `make check-scan-cluster`, `runs/signoff-1.rst` |
+| flat timing across both levels | 0 | not measured: the flat session found 17,951 drivers without parasitics and stops | `make check-flat-timing`, `runs/signoff-1.rst` |
+
+The power-virus IR maps of the first grid, kept as the views from before
+any grid change: `runs/tile-ir-vdd-before.png`, `runs/tile-ir-vss-before.png`
+and `runs/cluster-ir-vdd-before.png` (`make ir-maps`).
 
 The open items, each with its figure and reason, are listed in
 `signoff/pending`.
@@ -72,6 +81,8 @@ check, and `signoff run --early` on both levels. `.ci/run` calls it.
 | `make cluster-cts`, `cluster-grt`, `cluster-route`, `cluster-final` | the cluster's later stages to its GDS with the eight tiles |
 | `make signoff` | both levels from RTL to GDS, both whole sign-off runs and the project's own checks |
 | `make cluster-ir-estimate` | the top-only IR estimate with the tiles as current sources |
+| `make ir-maps` | maps of both rails of both levels from the sign-off runs' `ir` voltage files (`IR_MAP_TILE_RUN`, `IR_MAP_CLUSTER_RUN` name a run of the check alone) |
+| `make own-checks` | the project's own checks: flat timing, flat clock insertion, SLVT share, floorplan measures, scan flush of both levels, four-state simulation |
 
 `build/` holds every generated file and may be a link to a cache folder.
 Every stage reruns when the content of its inputs changes.
