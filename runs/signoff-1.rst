@@ -173,3 +173,9 @@ the grid as first built, kept for comparison with later grids.
   the tile areas, which hold no node of the top, from those points), so the
   figure is an overestimate of the real spread load; the same point was
   seen in the placed estimate (``doc/plan.rst``, IR drop).
+  ``cluster-ir-vss-before.png``: 11.5 mV on VSS (1.83%) at ``u_tile4``.
+  The check reads OPEN on both rails (``drop/VDD`` 1.9343%, ``drop/VSS``
+  1.8324%, at most 1.7).
+
+``check-flat-timing`` failed in the same way at ``func``/FF and
+``shift``/SS, and the flat clock insertion reads the same session.

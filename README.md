@@ -41,7 +41,7 @@ hold, which no ECO has repaired yet.
 | SLVT share of instances | at most 35% | 27.2% of the tile, 27.4% of the top (final netlists) | `make check-slvt-share`, `runs/signoff-1.rst` |
 | static IR drop, top share at power-virus power | 1.7% (10.7 mV) | 0.75% (4.72 mV), estimate with tiles as current sources | `runs/cluster-ir-estimate.rst` |
 | static IR drop per rail, tile | 0.7% | 3.01 mV on VDD (0.48%), 3.26 mV on VSS (0.52%) at SS on the workload | `runs/signoff-1.rst` (layout `5330bca`) |
-| static IR drop, top share at power-virus power, sign-off | 1.7% | 12.19 mV on VDD (1.93%) at 764 mW, each tile at 93 mW, worst at the tiles' single feed points | `signoff run --only ir`, `runs/signoff-1.rst` (layout `55fe410`) |
+| static IR drop, top share at power-virus power, sign-off | 1.7% | 12.2 mV on VDD (1.93%) and 11.5 mV on VSS (1.83%) at 764 mW, each tile at 93 mW, worst at the tiles' single feed points | `signoff run --only ir`, `runs/signoff-1.rst` (layout `55fe410`) |
 | clock insertion and skew, cluster pin to every flop and SRAM | 595 ps, 100 ps | not yet flat; tile registers 344 to 461 ps from the tile pin (share 260 ps), tile pins 274 to 441 ps and top registers 704 to 902 ps from the cluster pin (share 310 ps), estimates | `runs/tile-cts.rst`, `runs/cluster-route-1.rst` |
 | mutants caught | 26 of 30, 14 of 20 in control | cluster 25 of 30 and 16 of 20; tile 26 of 30 and 16 of 20 | cluster's whole run and the tile's `--only coverage,mutants` run, `runs/signoff-1.rst` |
 | coverage of the RTL | 90% of lines and of branches | cluster passes (whole run); tile 97.4% of lines, 97.7% of branches | `runs/signoff-1.rst` |
@@ -50,7 +50,8 @@ hold, which no ECO has repaired yet.
 
 The power-virus IR maps of the first grid, kept as the views from before
 any grid change: `runs/tile-ir-vdd-before.png`, `runs/tile-ir-vss-before.png`
-and `runs/cluster-ir-vdd-before.png` (`make ir-maps`).
+`runs/cluster-ir-vdd-before.png` and `runs/cluster-ir-vss-before.png`
+(`make ir-maps`).
 
 The open items, each with its figure and reason, are listed in
 `signoff/pending`.
