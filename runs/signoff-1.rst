@@ -6,8 +6,10 @@ First whole sign-off runs
 at SS, TT and FF: on the tile's first-iteration route of flow ``5330bca``
 (``runs/tile-route.rst``) and on the cluster's of flow ``55fe410``
 (``runs/cluster-route-2.rst``), each with its GDS. The tile's run ran every
-check. The cluster's was stopped in DRC, and its LVS, IR drop and routing
-checks then ran on their own. Neither level is signed off. Every miss has a row in ``signoff/pending``; this record gives the
+check. The cluster's was stopped in DRC; its IR drop check then ran on its
+own, and a run of its LVS and routing checks alone had not finished at the
+landing. The cluster's DRC, LVS and routing are therefore not yet judged,
+and no whole run of the cluster exists. Neither level is signed off. Every miss has a row in ``signoff/pending``; this record gives the
 runs' own lines. The logs are in ``build/signoff/tile`` and
 ``build/signoff/cluster`` of the runs, and ``runs/signoff.csv`` holds the
 figures that ``--record`` wrote.

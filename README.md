@@ -19,8 +19,8 @@ holds the eight tiles (`runs/tile-route.rst`, `runs/cluster-route-2.rst`).
 The RTL is frozen at `ec25f85` with one later change to an assertion that
 leaves the netlists unchanged (`doc/plan.rst`, RTL freeze). The first whole
 `signoff run` of the tile finished (SIGNOFF FAIL); the cluster's ran every
-check but DRC, which would have taken about 11 hours, and was stopped for
-the landing, with LVS, IR drop and routing then run on their own
+check but DRC, LVS and routing: DRC would have taken about 11 hours, so the
+run was stopped for the landing, and IR drop then ran on its own
 (`runs/signoff-1.rst`). Every miss is listed in `signoff/pending`. Most of
 them come from the routes' unfinished iterations (shorts, spacing) and from
 hold, which no ECO has repaired yet.
