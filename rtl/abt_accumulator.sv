@@ -328,8 +328,18 @@ module abt_accumulator (
         .gclk         (gated_clk)
     );
 
+    // Assertions are judged once the reset has been low here. The reset
+    // comes through register stages of the top, which start at any value.
+    // The flag drives no logic, and synthesis removes it.
+    logic reset_seen = 1'b0;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // one access a bank port a cycle
-    bank_port_single: assert property (@(posedge clk) disable iff (!rst_n)
+    bank_port_single: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         !(any_grant & grant_read & port_busy[grant_bank]));
 
 endmodule

@@ -396,12 +396,22 @@ module abt_bc_receiver (
         end
     end
 
+    // Assertions are judged once the reset has been low here. The reset
+    // comes through register stages of the top, which start at any value.
+    // The flag drives no logic, and synthesis removes it.
+    logic reset_seen = 1'b0;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // a data beat is written in the cycle after its acceptance
-    data_beat_written: assert property (@(posedge clk) disable iff (!rst_n)
+    data_beat_written: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         !(key_beat | query_beat) | kv_write | ob_write | (query_beat & beat[6]) | misframe);
 
     // never offer a buffer that is still filling
-    pair_from_filled_buffer: assert property (@(posedge clk) disable iff (!rst_n)
+    pair_from_filled_buffer: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         !(pair_valid & (state == QUERY_DATA) & (fill_buffer == issue_buffer)));
 
 endmodule

@@ -478,11 +478,21 @@ module abt_tile (
         end
     end
 
+    // Assertions are judged once the reset has been low here. The reset
+    // comes through register stages of the top, which start at any value.
+    // The flag drives no logic, and synthesis removes it.
+    logic reset_seen = 1'b0;
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // stores have one port each
-    kv_port_single: assert property (@(posedge clk) disable iff (!reset_n)
+    kv_port_single: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
         !(rx_kv_write & kv_read));
 
-    ob_port_single: assert property (@(posedge clk) disable iff (!reset_n)
+    ob_port_single: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
         !(ob_fill[0] & ob_engine[0]) & !(ob_fill[1] & ob_engine[1]));
 
     // verilator lint_off UNUSEDSIGNAL

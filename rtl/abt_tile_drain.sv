@@ -186,8 +186,18 @@ module abt_tile_drain (
         end
     end
 
+    // Assertions are judged once the reset has been low here. The reset
+    // comes through register stages of the top, which start at any value.
+    // The flag drives no logic, and synthesis removes it.
+    logic reset_seen = 1'b0;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // the reserve covers every row in flight
-    no_slot_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    no_slot_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         !(beat_in & (full_slots == 3'(SLOTS)) & !beat_out));
 
 endmodule

@@ -10,9 +10,14 @@ source flow/tile/scan_enable_timing.tcl
 set reports build/tile/reports
 file mkdir $reports
 
-# route signals on M2 to M6 and clocks from M4
+# Route signals on M2 to M6 and clocks from M4. The first route's shorts
+# and end-of-line markers stood mostly on M2 and M3; a trial with 0.4 on M2,
+# 0.3 on M3 and 0.15 above took 15% of M2's demand up to M4 and M5 with no
+# overflow (tile route record, global route trials).
 set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M6 0.15
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/grt_congestion.rpt -verbose
 
