@@ -268,8 +268,8 @@ Mutants
 
 The mutant check draws 30 mutants over all modules and 20 more in control
 logic, and the bench must catch 26 and 14 of them. The figures below come
-from ``signoff run signoff/cluster.toml --only mutants -j 4`` on a clean
-clone of commit ``fbf4da1``.
+from ``signoff run signoff/cluster.toml --only mutants -j 3`` on commit
+``97c2429``.
 
 .. list-table::
    :header-rows: 1
@@ -286,44 +286,86 @@ clone of commit ``fbf4da1``.
 
 The engine stop of ``registers`` catches the mutant in which the pair
 sequencer never stops the engine (``capture_due`` in
-``abt_pair_sequencer``). The five survivors of the main draw change nothing
-that the cluster ports can show. The command did not try them for
-differences that no output uses, because the design is too large, so the
-reasons below come from reading the RTL and were not proved.
+``abt_pair_sequencer``).
+
+The five survivors of the main draw change no cluster output under any
+input sequence that begins with a reset, so no bench run can catch them, and
+the main draw stays one short of 26. The command did not try them for
+equivalence, because the design is too large. Each was therefore checked by
+k-induction (SymbiYosys) on a copy of the module that holds it, or of the
+module that drives the mutated logic, with every input free after a reset.
+The proofs model a clock gate as a clock enable. Three of the mutants are
+proved equivalent this way, and for the other two the proof leaves one step
+that is taken from the RTL. The proofs were run once by hand and are not
+part of ``make test``.
 
 .. list-table::
    :header-rows: 1
 
    * - place
      - mutant
-     - why the ports cannot show it
+     - why no output changes
+     - what was proved
    * - ``abt_broadcaster.sv:435``
      - ``launch_valid_q`` stuck at 1 in the load of a spine stage
-     - ``launch_target_q`` takes the send target, which is zero in every
-       cycle without a send, so the valid bit adds nothing to the load
+     - every send that sets a bit of ``send_target`` also sets ``send``,
+       so ``launch_target_q`` is zero whenever ``launch_valid_q`` is low.
+       ``launch_valid_q`` has no other load
+     - on ``abt_broadcaster``, that ``launch_target_q`` is nonzero only with
+       ``launch_valid_q`` high, in every state after a reset. The mutant is
+       therefore proved equivalent
    * - ``abt_recompute.sv:132``
-     - a P/dS read at every column of a dP window instead of columns 2
-       and 4
-     - the unit takes P words only at columns 4 and 6, from the reads of
-       columns 2 and 4. A write in the same cycle still takes the port,
-       and the lanes read the store only once stage 14 has reached the tail
-       rows, which request no read. The engine cannot stop while a dP
-       window is at stage 14, because a stop needs the end of a dV and dK
-       tile at stage 9, five steps ahead, so no skid register takes an
-       extra read
+     - ``column_14 == 3'd4`` stuck at 1, so every column of a dP step
+       outside the tail rows reads the P/dS store
+     - a read at column 1 or 3 loses the port to the P or dS write at stage
+       22, which is at the same column. The word of a read at column 0, 5, 6
+       or 7 reaches ``stored_word`` while stage 14 is at a column that takes
+       no P word and stage 2 holds no dV or dK step. The engine never stops
+       in the cycle after a dP read, so the skid register never holds such a
+       word
+     - on ``abt_pair_sequencer`` with the P/dS port of ``abt_pair_engine``
+       added, that no word of an extra read is taken into ``p_word`` or the
+       lane weights, and that the two original reads never meet a write or a
+       lane read. That an extra read leaves the macro's contents alone, and
+       that the memory test judges only the word of its own read, is taken
+       from the RTL
    * - ``abt_lane_array.sv:78``
-     - stage 6 left out of the enable of the lane adders
-     - dV and dK steps pass stages 5 to 9 as one run of 1,024, so stage 5
-       or stage 7 holds one whenever stage 6 does
+     - the stage 6 term of ``adding`` stuck at 0, in tile 5
+     - the steps of a pair follow one another through the control pipeline
+       with no gap, so a dV or dK step at stage 6 has its successor at stage
+       5 or, for step 2,047, its predecessor at stage 7. A stop holds every
+       stage. ``adding`` only enables the adder clocks
+     - on ``abt_pair_sequencer``, that the pipeline holds no gap within a
+       pair and that stage 6 is never the only dV or dK stage among stages 5
+       to 7. The mutant is therefore proved equivalent
    * - ``abt_tile_regs.sv:70``
-     - the request fields loaded in every cycle, not only with ``rb_req``
-     - the register bridge changes ``rb_we``, ``rb_addr`` and ``rb_wdata``
-       only when it starts an access, and it starts one only after the tile
-       has acknowledged the last. A bench of the tile alone could show it
+     - ``rb_req`` stuck at 1 as the load condition of ``request_write``,
+       ``request_index`` and ``request_data``, in tile 7
+     - the bridge changes ``rb_we``, ``rb_addr`` and ``rb_wdata`` only when
+       it starts an access, and it starts one only after the tile has
+       acknowledged the last, or after a core reset that reaches every tile
+       before ``run`` rises again. The accumulator takes ``mem_write`` and
+       ``mem_wdata`` only while the register block is in ``MEM_REQUEST`` or
+       ``MEM_WAIT``
+     - on ``abt_reg_bridge``, ``abt_top_regs``, ``abt_test_control`` and
+       eight ``abt_tile_regs``, with ``request_seen``, the payload and the
+       accumulator handshake free and core resets at any time, that
+       ``rb_we``, ``rb_addr`` and ``rb_wdata`` equal a tile's request fields
+       in every cycle in which the tile holds or serves a request. The
+       accumulator's part is taken from the RTL
    * - ``abt_test_control.sv:80``
-     - bit 2 of the counter that releases the tiles inverted
-     - the count runs 4, 1, 6, 3, 0, 5, 2, 7, 12, 9 and reaches 9 in the
-       same cycle as the true count, so the readies rise at the same time
+     - bit 2 of ``run_count_q`` inverted at its output
+     - the count runs 4, 1, 6, 3, 0, 5, 2, 7, 12, 9 and reaches 9 in the same
+       cycle as the true count, so ``run`` rises at the same time. The count
+       depends on no input but the reset and stops once ``run`` is high
+     - on ``abt_test_control``, that every output equals the original's
+       after a reset of three cycles. The mutant is therefore proved
+       equivalent
+
+Only a bench of ``abt_tile`` alone, in which ``rb_we`` and ``rb_addr`` are
+free inputs, could show the ``abt_tile_regs`` mutant, and an extra bench
+must have the same top as the design. The cluster's mutant check therefore
+stays open at 25 of 30, as ``signoff/pending`` lists it.
 
 Among the survivors of the control draw, a fault in bit 28 of ``CYCLES``
 needs 2^28 cycles to show. To repeat the run of any mutant, use the
