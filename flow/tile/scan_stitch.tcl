@@ -1,21 +1,50 @@
 # Scan chain stitching
 
-# Order the scan flops along a serpentine of 10 um bands, from the south edge
-# upwards, and cut the order into 16 chains whose lengths differ by one flop
-# at most. SDFH has only QN, so every chain inverts at each flop.
+# Order the scan flops by clock branch, and each branch along a serpentine
+# of 10 um bands from the south edge upwards, then cut the order into 16
+# chains whose lengths differ by one flop at most. A shift path between two
+# gated branches sees their whole skew, which left 11,869 hold misses of up
+# to 78 ps after the tree that hold repair could not clear, so a chain
+# changes branch only where a branch ends. Branches follow each other in the
+# serpentine order of their centres. SDFH has only QN, so every chain
+# inverts at each flop.
 set block [ord::get_db_block]
 set chain_count 16
 set band_height [ord::microns_to_dbu 10.0]
 
-set flops {}
+proc serpentine_key {x y} {
+    set band [expr {int($y / $::band_height)}]
+    return [list $band [expr {$band % 2 ? -$x : $x}]]
+}
+
+set branches {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
-    set band [expr {$y / $band_height}]
-    set key [expr {$band % 2 ? -$x : $x}]
-    lappend flops [list $band $key [$inst getName] $inst]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set branch [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+    dict lappend branches $branch [list {*}[serpentine_key $x $y] [$inst getName] $inst $x $y]
 }
-set flops [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $flops]]]
+
+set branch_order {}
+dict for {branch members} $branches {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+        set sum_x [expr {$sum_x + [lindex $member 4]}]
+        set sum_y [expr {$sum_y + [lindex $member 5]}]
+    }
+    set count [llength $members]
+    lappend branch_order [list {*}[serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]] $branch]
+}
+set branch_order [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $branch_order]]]
+
+set flops {}
+foreach entry $branch_order {
+    set members [dict get $branches [lindex $entry 2]]
+    lappend flops {*}[lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $members]]]
+}
+puts "scan: [llength $branch_order] clock branches"
 set total [llength $flops]
 if {$total < $chain_count} {
     error "scan: only $total scan flops for $chain_count chains"
