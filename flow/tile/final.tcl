@@ -10,16 +10,21 @@ read_db build/tile/5_2_route.odb
 # the port (signoff structure, drivers). Remove those buffers and ties and
 # their nets, wires included, before the rows are filled.
 set block [ord::get_db_block]
+# One tie cell can feed the buffers of several ports, so the nets are held
+# by name and looked up again, and each is visited once.
 set idle {}
 foreach net [$block getNets] {
     if {[string match {scan_out\[*\]} [$net getName]] && [llength [$net getBTerms]] == 0} {
-        lappend idle $net
+        lappend idle [$net getName]
     }
 }
+set visited [dict create]
 set cleared 0
 while {[llength $idle] > 0} {
-    set idle [lassign $idle old_net]
-    if {[llength [$old_net getBTerms]] > 0} continue
+    set idle [lassign $idle name]
+    if {[dict exists $visited $name]} continue
+    set old_net [$block findNet $name]
+    if {$old_net eq "NULL" || [llength [$old_net getBTerms]] > 0} continue
     set drivers {}
     set loads 0
     foreach iterm [$old_net getITerms] {
@@ -30,13 +35,14 @@ while {[llength $idle] > 0} {
         }
     }
     if {$loads > 0} continue
+    dict set visited $name 1
     foreach driver $drivers {
         if {![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
-            error "final: [$old_net getName] is driven by [$driver getName], not a tie or buffer"
+            error "final: $name is driven by [$driver getName], not a tie or buffer"
         }
         foreach iterm [$driver getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend idle [$iterm getNet]
+                lappend idle [[$iterm getNet] getName]
             }
         }
         odb::dbInst_destroy $driver
