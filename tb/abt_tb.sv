@@ -355,9 +355,16 @@ module abt_tb;
 
   always @(negedge rst_n) core_reset_time = $realtime;
 
+  // A reset that is low from time zero acts on the register port only at
+  // the first reg_clk edge, so reg_ack is judged from the edge after it.
+  bit reg_reset_acted = 0;
+
+  always @(negedge reg_rst_n) reg_reset_acted = 1;
+
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      if (cycle > 4 && reg_ack) fail("reg_ack is high in a register-port reset");
+      if (reg_reset_acted && cycle > 4 && reg_ack) fail("reg_ack is high in a register-port reset");
+      reg_reset_acted = 1;
       ack_holding = 0;
     end else begin
       if (ack_holding && reg_ack && reg_rdata !== ack_data) fail("reg_rdata changed while reg_ack was high");
