@@ -262,8 +262,9 @@ outline, so the plan was checked again against the new figures.
      - medium
      - The tile's final stage removes those buffers and ties, and their nets
        and wires, before the rows are filled, as the cluster's stitch already
-       does. The stage has not run again since.
-     - ``runs/signoff-1.rst``; the ``structure`` row of the pending list
+       does. It removed 17 cells in the second pass, and ``structure``
+       passes on the tile.
+     - ``runs/signoff-1.rst``, ``runs/signoff-2.rst``
    * - T8
      - Sign-off's ``func`` mode timed ``scan_en`` at the functional period
        against the 60% port budget, and the tile read -304.9 ps at SS from
@@ -274,7 +275,7 @@ outline, so the plan was checked again against the new figures.
        1. Its transitions between shift and capture are timed in no mode,
        and the flow still repairs hold from it.
      - the cluster's first whole run (``runs/signoff-1.rst``); the tile's
-       next run
+       second pass, setup -5.5 ps at SS in ``func`` (``runs/signoff-2.rst``)
    * - T9
      - The tile's sign-off reached 88.8% of lines, 87.0% of branches and 23
        of 30 mutants, because its bench entry listed the workload run alone.
@@ -291,9 +292,49 @@ outline, so the plan was checked again against the new figures.
        stages.
      - low
      - The register block's assertion is judged once its reset has been
-       low, through a flag that drives no logic; the netlists from synthesis
-       are unchanged. The same flag in four more blocks passed every
-       gate-level run but changed the synthesised accumulator, so it waits
-       for the tile's next pass from synthesis (``doc/plan.rst``, RTL
-       freeze).
-     - ``runs/signoff-1.rst``
+       low, through a flag that drives no logic. The same flag guards the
+       assertions of four more blocks since the tile's second pass from
+       synthesis (specification, RTL freeze).
+     - ``runs/signoff-1.rst``; cluster ``gatesim`` passes in
+       ``runs/signoff-2.rst``
+   * - T11
+     - The scan stitch ordered every flop of the tile along one serpentine,
+       so the chains changed clock branch at almost every flop. After the
+       tree, 11,869 shift paths missed hold by up to 78 ps, and hold repair
+       stopped at -43.7 ps with 4,928 buffers.
+     - high
+     - The stitch orders the flops branch by branch of the clock tree, and
+       the tree balances the levels behind the clock gates. Hold closed
+       after the tree with 507 buffers, and the routed tile misses hold by
+       13.4 ps at FF, where it missed by 75.1 ps.
+     - ``runs/tile-cts-2.rst``, ``runs/signoff-2.rst``
+   * - T12
+     - The cluster's top registers are balanced to the tile pin's arrival
+       plus 410 ps, but the tile's drain outputs leave it 338 ps after its
+       clock pin at the earliest, so the drain collector misses hold by
+       up to 207 ps at SS on the tile's views. Flat timing of the same
+       layout reads -69.2 ps there.
+     - high
+     - Not fixed yet. The top's registers must sit at the tile's port
+       registers' arrival rather than at its mean insertion, with setup on
+       the paths from the tiles' status outputs into the broadcaster
+       (+9.7 ps) repaired at the same time.
+     - ``runs/signoff-2.rst``
+   * - T13
+     - The bench judged ``reg_ack`` at the first ``reg_clk`` edge of a
+       register-port reset that is low from time zero, before the reset had
+       reached the port's synchroniser, and the tile's gate-level runs from
+       random starts and all ones failed there.
+     - low
+     - The check starts at the edge after the reset has acted. The tile's
+       gate-level runs then pass, 16 of 16.
+     - ``runs/signoff-2.rst``
+   * - T14
+     - In ``func`` mode the scan inputs of the cluster are still timed into
+       the tiles' chain heads, because the tile's Liberty view has no arc
+       that depends on ``scan_en``, and they miss setup by up to 269 ps at
+       SS over the long scan wires.
+     - medium
+     - Not fixed yet. Either a ``func``-only exception from the scan inputs,
+       with its reason, or buffering of the scan wires at the top.
+     - ``runs/signoff-2.rst``

@@ -1,0 +1,150 @@
+Sign-off runs of the second pass
+================================
+
+Both levels were rebuilt from synthesis at flow commit ``e46234e``: the
+tile's second tree and route (``runs/tile-cts-2.rst``,
+``runs/tile-route-4.rst``) and the cluster on the tile's early views from
+that tree, routed to the router's first iteration (25,478 violations) and
+streamed with the new tile. Neither level had a whole run. Each level ran
+as several ``signoff run --only`` groups, each with its own ``--out`` under
+``build/signoff``, because the cluster's DRC alone needs more hours than a
+session has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output folder
+     - level, checks
+     - jobs, cores
+   * - ``tile-rtl``
+     - tile: lock, design, bench, coverage, mutants, size
+     - 3, cores 12 to 14
+   * - ``tile-layout``
+     - tile: every check but drc, lvs and the project checks
+     - 4, cores 0 to 3
+   * - ``tile-decks``
+     - tile: drc, lvs (26 minutes)
+     - 4, cores 4 to 7
+   * - ``tile-gatesim``
+     - tile: gatesim, after the bench change below
+     - 4, cores 4 to 7
+   * - ``cluster-layout``
+     - cluster: every check but drc and the project checks
+     - 7, cores 8 to 14
+
+Tile
+----
+
+.. code-block:: text
+
+   PASS  lock, design, bench, coverage, mutants (26 of 30, 16 of 20)
+   PASS  structure, equiv, rtl, crossings, placement, macros, grid, power, ir,
+         corners, parasitics, sdc, constrained, exceptions, gatesim (16 of 16)
+   OPEN  size         154,953 logic cells against 84,000
+   OPEN  slack        setup -5.5 ps at SS in func (3 endpoints); hold -7.3 ps at
+                      SS and -13.4 ps at FF (128 endpoints)
+   OPEN  clocks       clock slew 104.3 ps at TT against 60 ps at 22 pins; port
+                      skew passes
+   OPEN  electrical   301 pins over the 320 ps slew limit at SS, worst 442.5 ps;
+                      5 at TT and 1 at FF
+   OPEN  drc          498 markers in 12 rules on 119 of the 594 windows, 136 of
+                      them M4.AUX.3 and 132 each M4.S.1 and M4.S.2
+   OPEN  lvs          2,875 shorts, VDD to VSS among them
+
+Against the first pass (``runs/signoff-1.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass
+     - second pass
+   * - setup at SS, ``func``
+     - -304.9 ps
+     - -5.5 ps
+   * - hold at FF
+     - -75.1 ps (1,710 endpoints)
+     - -13.4 ps (128 endpoints)
+   * - port skew at SS
+     - 94.9 ps against 53.3 ps
+     - passes
+   * - clock slew at TT
+     - 184 ps at 66 pins
+     - 104.3 ps at 22 pins
+   * - slew over 320 ps at SS
+     - 366 pins
+     - 301 pins
+   * - DRC markers judged
+     - 564
+     - 498
+   * - LVS shorts
+     - 4,091
+     - 2,875
+   * - scan_out ports with two drivers
+     - 16
+     - 0
+
+The setup gain is the ``func`` mode holding ``scan_en`` at 0, and the hold
+and port skew gains come from the chains stitched by clock branch and the
+balanced tree. The remaining hold misses are on scan and lane paths of a
+few picoseconds, for an ECO on the routed tile. The worst clock slew is on
+``u_engine/pds_pending``, which hangs on a branch net of 13 sinks spread
+over 97 x 72 um.
+
+The first ``gatesim`` of this pass failed 4 of 16 runs, from seed 1 and
+from all ones (``registers`` seed 6, ``stalls`` seed 3): ``[5.4 ns]
+MISMATCH reg_ack is high in a register-port reset``. The same runs failed
+on the RTL with ``+verilator+rand+reset+2``, so the netlist was not the
+cause. The register port's reset is low from time zero, and the top's
+synchroniser takes it at the first ``reg_clk`` edge, which in these runs
+came after the bench's four core cycles. The bench now judges ``reg_ack``
+from the edge after the reset has acted (``90c88fb``), and ``tile-gatesim``
+passed 16 of 16.
+
+Cluster
+-------
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, crossings, placement, bench, grid,
+         equiv, parasitics, corners, coverage, gatesim, exceptions,
+         constrained, power, sdc, rtl
+   OPEN  mutants      25 of 30 (26 needed), 16 of 20
+   OPEN  macros       the early abstract differs from the final one in 12 items
+   OPEN  slack        setup -269.2 ps at SS in func, scan_in[82] to
+                      u_tile5/scan_in[2] (400 endpoints); hold -207.1 ps at SS,
+                      -114.1 ps at FF, u_tile0/dr_data[171] to the drain
+                      collector (1,552 endpoints at SS); removal -132.2 ps in
+                      shift on the core reset synchroniser
+   OPEN  clocks       clock slew 114.5 ps at TT at 7 pins; port skew passes
+   OPEN  electrical   388 pins over 320 ps at SS, worst 4.55 ns at the core
+                      reset synchroniser; one output at 95.7 fF against 92.16 fF
+   OPEN  lvs          1,320 shorts, VDD to VSS among them
+   OPEN  ir           12.2 mV (1.93%) on VDD, 11.5 mV (1.83%) on VSS
+
+The gate-level runs pass now that every tile assertion waits for the reset.
+``gatesim`` therefore failed only on its pending row, which is removed.
+
+The hold misses are all on paths from the tiles' outputs into the top's
+registers. On the tile's slow view, the drain output leaves ``u_tile0`` 338
+ps after its clock pin at the earliest (clock at the pin 397.4 ps, data at
+the collector 758.7 ps), while the collector's register is clocked at 956.6
+ps through 33 pad buffers and the register tree. The top's registers are
+balanced to the tile pin plus 410 ps, the tile's mean insertion, which is
+later than the tile's drain registers. On the same layout the flat timing
+reads the collector's hold at -69.2 ps, so the views add most of the miss.
+The fix waits for the next pass of the top's tree (review finding T12).
+
+The setup misses in ``func`` run from the cluster's scan inputs to the
+tiles' chain heads. The tile's view has no arc that depends on
+``scan_en``, so holding it at 0 at the top does not remove them (finding
+T14).
+
+The cluster's route stage times its own extraction, which read 2.5 fF on
+the 240 um trunk nets, where sign-off's SPEF holds 37.0 fF. The stage's
+figures (setup +91.0 ps, hold -178.6 ps) are therefore not used; the
+figures above are sign-off's.
+
+Not run in this pass: ``drc`` of the cluster, ``levels`` of the cluster
+(the tile has had no whole run), ``record`` of either level, and no whole
+run of either level.

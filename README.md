@@ -13,40 +13,41 @@ horizontal spine (`abt_cluster`), in ASAP7 at 937.5 MHz.
 
 ![Placed cluster top between the tile abstracts](runs/cluster-place-4.png)
 
-The design is **not signed off**. Both levels are routed, with the router
-stopped after its first iteration, and both have a GDS; the cluster's GDS
-holds the eight tiles (`runs/tile-route.rst`, `runs/cluster-route-2.rst`).
-The RTL is frozen at `ec25f85` with one later change to an assertion that
-leaves the netlists unchanged (`doc/plan.rst`, RTL freeze). The first whole
-`signoff run` of the tile finished (SIGNOFF FAIL); the cluster's ran every
-check but DRC, LVS and routing: DRC would have taken about 11 hours, so the
-run was stopped for the landing, and IR drop then ran on its own
-(`runs/signoff-1.rst`). Every miss is listed in `signoff/pending`. Most of
-them come from the routes' unfinished iterations (shorts, spacing) and from
-hold, which no ECO has repaired yet.
+The design is **not signed off**. Both levels were rebuilt from synthesis
+in a second pass and are routed, with the router stopped after its first
+iteration, and both have a GDS; the cluster's GDS holds the eight tiles
+(`runs/tile-route-4.rst`, `runs/signoff-2.rst`). The RTL is frozen at
+`ec25f85`, with later changes to assertions only (`doc/plan.rst`, RTL
+freeze). The second pass was judged by `signoff run --only` groups, each
+with its own `--out`, since the cluster's DRC alone takes longer than a
+working session: every check of the tile ran, and every check of the
+cluster but DRC. Neither level has had a whole run in this pass; the tile's
+first whole run is recorded in `runs/signoff-1.rst`. Every miss is listed
+in `signoff/pending`. Most come from the routes' unfinished iterations
+(shorts, spacing), from hold at the cluster's interface to the tiles, and
+from the tile's size.
 
-![Routed tile, first iteration of the router](runs/tile-route-3.png)
+![Routed tile, second pass, first iteration of the router](runs/tile-route-4.png)
 
-![Routed cluster with its eight tiles, M2 to M7](runs/cluster-route-2.png)
+![Routed cluster with its eight tiles, second pass, M2 to M7](runs/cluster-route-3.png)
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile setup slack, SS, `func` | -53 ps at placement, 0 at sign-off | sign-off -304.9 ps, all of it from `scan_en` to the clock gates, which `func` now holds at 0 (not yet rerun); at global route +5.3 ps | `runs/signoff-1.rst` (layout `5330bca`); `runs/tile-grt.rst` |
-| tile hold slack, FF | 0 | sign-off -75.1 ps at FF and -76.3 ps at SS on scan shift paths, no ECO yet | `runs/signoff-1.rst` (layout `5330bca`) |
-| cluster top setup slack, SS, `func` | as the tile | sign-off -194.0 ps (scan input to a tile) on the tile's final views; hold -179.3 ps at SS (tile drain outputs to the collector) | `runs/signoff-1.rst` (layout `55fe410`, tile `5330bca`) |
+| tile setup slack, SS, `func` | -53 ps at placement, 0 at sign-off | sign-off -5.5 ps (3 endpoints); -304.9 ps in the first pass, all from `scan_en` | `runs/signoff-2.rst` (layout `e46234e`) |
+| tile hold slack, FF | 0 | sign-off -13.4 ps at FF (128 endpoints) and -7.3 ps at SS, no ECO yet; -75.1 ps in the first pass | `runs/signoff-2.rst` (layout `e46234e`) |
+| cluster top setup slack, SS, `func` | as the tile | sign-off -269.2 ps from the scan inputs to the tiles' chain heads, on the tile's final views; hold -207.1 ps at SS from the tiles' drain outputs to the collector (flat timing -69.2 ps) | `runs/signoff-2.rst` (layout `e46234e`) |
 | sustained rate, `pair_cycles * lanes` | at most 65,536 | 2,048 x 32 = 65,536 | bench `+test=workload`, `signoff run --only bench` at `9c90b4f` |
 | dispatch latency | at most 6 cycles | 6 (DISPATCH 5) | top unit bench at `2702754`; 5 before the broadcaster's launch register |
-| tile cells | 56,000 locked (28,000 planned) | 166,116 synthesised, 192,879 after the tree's and route's repair | `runs/tile-grt.rst` |
-| top cells | 36,000 locked (54,000 allowed in synthesis) | 43,075 synthesised | `make cluster-synth` at `ec25f85` |
-| SLVT share of instances | at most 35% | 27.2% of the tile, 27.4% of the top (final netlists) | `make check-slvt-share`, `runs/signoff-1.rst` |
-| static IR drop, top share at power-virus power | 1.7% (10.7 mV) | 0.75% (4.72 mV), estimate with tiles as current sources | `runs/cluster-ir-estimate.rst` |
-| static IR drop per rail, tile | 0.7% | 3.01 mV on VDD (0.48%), 3.26 mV on VSS (0.52%) at SS on the workload | `runs/signoff-1.rst` (layout `5330bca`) |
-| static IR drop, top share at power-virus power, sign-off | 1.7% | 12.2 mV on VDD (1.93%) and 11.5 mV on VSS (1.83%) at 764 mW, each tile at 93 mW, worst at the tiles' single feed points | `signoff run --only ir`, `runs/signoff-1.rst` (layout `55fe410`) |
-| clock insertion and skew, cluster pin to every flop and SRAM | 595 ps, 100 ps | not yet flat; tile registers 344 to 461 ps from the tile pin (share 260 ps), tile pins 274 to 441 ps and top registers 704 to 902 ps from the cluster pin (share 310 ps), estimates | `runs/tile-cts.rst`, `runs/cluster-route-1.rst` |
-| mutants caught | 26 of 30, 14 of 20 in control | cluster 25 of 30 and 16 of 20; tile 26 of 30 and 16 of 20 | cluster's whole run and the tile's `--only coverage,mutants` run, `runs/signoff-1.rst` |
-| coverage of the RTL | 90% of lines and of branches | cluster passes (whole run); tile 97.4% of lines, 97.7% of branches | `runs/signoff-1.rst` |
-| scan chains flushed, final netlists | every chain | tile 16 of 16 (1,461 to 1,462 flops); cluster 136 of 136 (top 8 of 1,068 to 1,069) | `make check-scan-tile`, `make check-scan-cluster`, `runs/signoff-1.rst` |
-| flat timing across both levels | 0 | not measured: the flat session found 17,951 drivers without parasitics and stops | `make check-flat-timing`, `runs/signoff-1.rst` |
+| tile cells | 56,000 locked (28,000 planned) | 166,108 synthesised (154,953 logic cells), 175,095 after the tree's and global route's repair | `runs/tile-route-4.rst` |
+| top cells | 36,000 locked (54,000 allowed in synthesis) | 43,075 synthesised | `make cluster-synth` at `97c2429` |
+| SLVT share of instances | at most 35% | 28.8% of the tile after global route; 27.2% of the tile and 27.4% of the top on the first pass's final netlists | `runs/tile-route-4.rst`, `runs/signoff-1.rst` |
+| static IR drop per rail, tile | 0.7% | passes at SS on the workload (second pass); 3.01 mV on VDD (0.48%) and 3.26 mV on VSS (0.52%) in the first pass | `runs/signoff-2.rst`, `runs/signoff-1.rst` |
+| static IR drop, top share at power-virus power, sign-off | 1.7% | 12.2 mV on VDD (1.93%) and 11.5 mV on VSS (1.83%) at 764 mW, each tile at 93 mW, worst at the tiles' single feed points | `runs/signoff-2.rst` (layout `e46234e`) |
+| clock insertion and skew, cluster pin to every flop and SRAM | 595 ps, 100 ps | see `runs/signoff-2.rst`; port skew now passes at both levels, clock slew at TT 104.3 ps (tile) and 114.5 ps (top) against 60 ps | `make check-clock-insertion` on the second pass |
+| mutants caught | 26 of 30, 14 of 20 in control | cluster 25 of 30 and 16 of 20, the five survivors change no output (proofs on their modules); tile 26 of 30 and 16 of 20 | `runs/signoff-2.rst`, Verification guide, Mutants |
+| coverage of the RTL | 90% of lines and of branches | both levels pass | `runs/signoff-2.rst` |
+| scan chains flushed, final netlists | every chain | tile 16 of 16 and cluster 136 of 136 on the first pass; not rerun on the second | `runs/signoff-1.rst` |
+| flat timing across both levels | 0 | `func` at SS: setup -305.9 ps (scan inputs to tile chain heads), hold -69.2 ps (drain collector); the other three sessions not run | `make flat-timing-func-SS` on the second pass |
 
 The power-virus IR maps of the first grid, kept as the views from before
 any grid change: `runs/tile-ir-vdd-before.png`, `runs/tile-ir-vss-before.png`
