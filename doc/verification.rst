@@ -623,6 +623,11 @@ Each script was seen to fail on a bad input:
        annotate only the ``clk`` net of each level
      - ``flat_timing: FAIL 1411069 drivers have no parasitics and 1 have
        only some``
+   * - ``flat_timing``, counting only loaded drivers
+     - second-pass netlists, the cluster's SPEF and a tile SPEF that holds
+       one net
+     - ``flat_timing: FAIL 1398592 loaded drivers lack parasitics, such as
+       u_tile0/_147_/Y ...``
    * - ``clock_insertion``
      - placed netlists, which have no clock tree
      - ``clock_insertion: FAIL SS placed: insertion 17302.8 to 32448.9 ps
@@ -646,6 +651,21 @@ Each script was seen to fail on a bad input:
      - ``fourstate: FAIL no reg_ack for address 0x000 within 200 cycles``,
        after ``mask_ready`` and ``opnd_ready`` read X from the release of
        the resets on
+
+On the second pass's final netlists and sign-off SPEF files (the
+``tile-layout`` and ``cluster-layout`` runs of ``runs/signoff-2.rst``,
+given by ``TILE_NETLIST``, ``CLUSTER_NETLIST``, ``TILE_SPEF`` and
+``CLUSTER_SPEF``), ``flat_timing`` in ``func`` at SS first stopped on
+17,951 drivers without parasitics. They drive nothing: the clock trees'
+dummy loads (``clkload*``, 1,050 in each tile), a few gates whose outputs
+are left open and the unread ``scan_mode`` input. The session now counts
+only drivers with loads, lets a net across a tile's edge carry only the
+driver's side (none did), and fails on any other. The run then read 9,113
+drivers without load, every loaded net annotated, and FAIL at setup
+-305.9 ps (from the cluster's scan inputs to the tiles' chain heads, a
+path that ``func`` never uses) and hold -69.2 ps (drain collector), in 18
+minutes on one thread. ``func`` at FF and ``shift`` at SS and FF were not
+run on the second pass.
 
 The placed figures have no wires and, for timing, ideal clocks, so they only
 show that the scripts run and where to look first. Not yet run: any script

@@ -138,15 +138,85 @@ if {$mode eq "func"} {
 }
 puts "$flat_name: read $sdc for $mode"
 
-# Every loaded net must carry parasitics once the layout is final.
+# Every loaded net must carry parasitics once the layout is final. A driver
+# with no load (the trees' dummy loads, an unread input) needs none. A net
+# that crosses a tile's edge is split between the two levels' SPEF files,
+# and the timer keeps only the driver's side of it, so such a net counts as
+# annotated in part and is listed; any other partial net fails.
+proc flat_loads {name} {
+    if {[llength [get_ports -quiet $name]] == 1} {
+        set net [get_nets -quiet $name]
+    } else {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            flat_fail "cannot find the driver $name of the annotation report"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+    }
+    if {[llength $net] == 0} {
+        return {}
+    }
+    return [get_pins -quiet -of_objects $net -filter "direction != output"]
+}
+
+proc flat_crosses_tile {name} {
+    set inside [regexp {^u_tile[0-7]/} $name]
+    foreach pin [flat_loads $name] {
+        if {[regexp {^u_tile[0-7]/} [get_full_name $pin]] != $inside} {
+            return 1
+        }
+        if {[regexp {^u_tile[0-7]/[^/]+$} [get_full_name $pin]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 if {$stage eq "final"} {
-    sta::with_output_to_variable text {report_parasitic_annotation}
-    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
-        || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    sta::with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    set section ""
+    set unannotated {}
+    set partial {}
+    set counts {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+            set section unannotated
+            dict set counts unannotated $count
+        } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+            set section partial
+            dict set counts partial $count
+        } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+            lappend $section $name
+        } elseif {[regexp {^  \S+$} $line] && $section eq "partial" && [llength $partial] > 0} {
+            # a load of the partial driver above, which lacks parasitics
+        } elseif {[string trim $line] ne ""} {
+            flat_fail "cannot read the annotation report line: $line"
+        }
+    }
+    if {![dict exists $counts unannotated] || ![dict exists $counts partial]
+        || [dict get $counts unannotated] != [llength $unannotated]
+        || [dict get $counts partial] != [llength $partial]} {
         flat_fail "cannot read the parasitic annotation report"
     }
-    if {$unannotated > 0 || $partial > 0} {
-        flat_fail "$unannotated drivers have no parasitics and $partial have only some"
+    set missing {}
+    set idle 0
+    foreach name $unannotated {
+        if {[llength [flat_loads $name]] > 0} {
+            lappend missing $name
+        } else {
+            incr idle
+        }
     }
-    puts "$flat_name: every driver annotated"
+    set crossing 0
+    foreach name $partial {
+        if {[flat_crosses_tile $name]} {
+            incr crossing
+        } else {
+            lappend missing $name
+        }
+    }
+    if {[llength $missing] > 0} {
+        flat_fail "[llength $missing] loaded drivers lack parasitics, such as [lrange $missing 0 4]"
+    }
+    puts "$flat_name: every loaded net annotated; $idle drivers have no load, and $crossing nets across a tile's edge carry the driver's side only"
 }
