@@ -224,3 +224,48 @@ not taken.
      - 0
      - -
      - 55,614 core
+   * - ``tile-cts-2``, first tree of the rebuilt tile, serpentine chains
+     - tile
+     - clock tree, 187,368 cells, RSZ-0064 in hold repair
+     - 6.5
+     - 0
+     - -43.7
+     - -
+     - -
+     - 25,508 cells
+   * - ``tile-cts-2``, chains by clock branch, balanced levels
+     - tile
+     - clock tree, 174,919 cells
+     - 7.7
+     - 0
+     - 6.5
+     - -
+     - -
+     - 24,452 cells
+   * - ``tile-route-4``, global route, 0.4 / 0.3 / 0.15 adjustment
+     - tile
+     - global route, 175,095 cells
+     - 1.5
+     - 0
+     - -4.6
+     - 0
+     - -
+     - 24,479 cells
+   * - ``tile-route-4``, detailed route, 10 threads, first iteration
+     - tile
+     - route, final, views, 54,650 router violations
+     - -5.5 (sign-off)
+     - -13 (sign-off)
+     - -13.4 at FF (sign-off)
+     - 0
+     - 498 judged markers
+     - 24,477 cells
+   * - ``signoff-2``, cluster on the second tile's views
+     - cluster
+     - route, GDS, sign-off without DRC, 25,478 router violations
+     - -269.2 (sign-off)
+     - -13,230 (sign-off)
+     - -207.1 at SS (sign-off)
+     - 0
+     - not run
+     - 550,000 die

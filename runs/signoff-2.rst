@@ -50,6 +50,17 @@ Tile
    OPEN  drc          498 markers in 12 rules on 119 of the 594 windows, 136 of
                       them M4.AUX.3 and 132 each M4.S.1 and M4.S.2
    OPEN  lvs          2,875 shorts, VDD to VSS among them
+   OPEN  routing      36,042 rule markers (20,793 end-of-line keep-outs), 4,742
+                      shorted nets, no open net
+   N/A   antenna      the kit has no antenna rules
+
+The ``tile-layout`` group's own verdict line reads FAIL, for its
+``structure`` check, which passed every item but the pending row that
+nothing fails under any more (removed), and for the first ``gatesim``. Its
+figures: power 86.5 mW on the workload at SS (61.6 mW of it in the SRAM
+views), IR drop 4.06 mV (0.65%) against 0.7%, clock latency 369.6 ps at SS
+and skew 128.8 ps, port skew 37.8 ps, 1,209,410 um of wire and 1,985,147
+vias.
 
 Against the first pass (``runs/signoff-1.rst``):
 
@@ -80,6 +91,9 @@ Against the first pass (``runs/signoff-1.rst``):
    * - LVS shorts
      - 4,091
      - 2,875
+   * - routing markers, shorted nets
+     - 45,090, 6,741
+     - 36,042, 4,742
    * - scan_out ports with two drivers
      - 16
      - 0
@@ -121,6 +135,14 @@ Cluster
                       reset synchroniser; one output at 95.7 fF against 92.16 fF
    OPEN  lvs          1,320 shorts, VDD to VSS among them
    OPEN  ir           12.2 mV (1.93%) on VDD, 11.5 mV (1.83%) on VSS
+   OPEN  routing      16,236 rule markers (8,901 end-of-line keep-outs), 2,274
+                      shorted nets, no open net
+   OPEN  levels       the tile has had no whole run on this GDS
+   N/A   antenna      the kit has no antenna rules
+
+Power is 763.7 mW at the power virus with each tile at 93 mW, and the top's
+clock latency is 872.2 ps at SS. This is the first time the cluster's LVS
+and routing were judged.
 
 The gate-level runs pass now that every tile assertion waits for the reset.
 ``gatesim`` therefore failed only on its pending row, which is removed.
@@ -145,6 +167,5 @@ the 240 um trunk nets, where sign-off's SPEF holds 37.0 fF. The stage's
 figures (setup +91.0 ps, hold -178.6 ps) are therefore not used; the
 figures above are sign-off's.
 
-Not run in this pass: ``drc`` of the cluster, ``levels`` of the cluster
-(the tile has had no whole run), ``record`` of either level, and no whole
-run of either level.
+Not run in this pass: ``drc`` of the cluster, ``record`` of either level,
+and no whole run of either level.
