@@ -167,5 +167,31 @@ the 240 um trunk nets, where sign-off's SPEF holds 37.0 fF. The stage's
 figures (setup +91.0 ps, hold -178.6 ps) are therefore not used; the
 figures above are sign-off's.
 
+Own checks
+----------
+
+On the second pass's final netlists and sign-off SPEF files, passed to the
+scripts by ``TILE_NETLIST``, ``CLUSTER_NETLIST``, ``TILE_SPEF`` and
+``CLUSTER_SPEF`` (or ``--tile-netlist`` and ``--cluster-netlist``):
+
+.. code-block:: text
+
+   flat_timing: every loaded net annotated; 9113 drivers have no load, and 0 nets across a tile's edge carry the driver's side only
+   flat_timing: FAIL func SS final: setup WNS -305.9 ps TNS -11686.5 ps, hold WNS -69.2 ps TNS -2104.7 ps
+   clock_insertion: u_tile0 first clock cells 465.7 ps, sinks 752.1 to 889.6 ps, 423.9 ps inside the tile (share 260), 465.7 ps to the tile (share 310)
+   clock_insertion: top registers 8469, 881.9 to 972.9 ps
+   clock_insertion: FAIL SS final: insertion 728.0 to 972.9 ps (limit 595), skew 245.0 ps (limit 100) over 195669 sinks
+   scan_shift: PASS tile: 16 of 16 chains flushed (tile 16 chains of 1461 to 1462)
+
+The flat session had stopped in the first pass on 17,951 drivers without
+parasitics. They drive nothing (the trees' dummy loads, open gate outputs,
+an unread input), and the session now counts only loaded drivers. Flat
+setup fails only on the scan inputs' paths into the tiles' chain heads
+(finding T14), and flat hold at the drain collector is -69.2 ps, where the
+tile's views give -207.1 ps. The clock reaches the tile pins at 442 to 469
+ps through four trunk stages of 240 um, about 100 ps each with sign-off's
+wires, and the top's registers sit 410 ps later still. The trunk's steps
+and the top's balance point are the next tree's work.
+
 Not run in this pass: ``drc`` of the cluster, ``record`` of either level,
 and no whole run of either level.
