@@ -335,6 +335,9 @@ outline, so the plan was checked again against the new figures.
        that depends on ``scan_en``, and they miss setup by up to 269 ps at
        SS over the long scan wires.
      - medium
-     - Not fixed yet. Either a ``func``-only exception from the scan inputs,
-       with its reason, or buffering of the scan wires at the top.
-     - ``runs/signoff-2.rst``
+     - The cluster's ``func`` mode drops the setup check from the scan
+       inputs and keeps their hold. ``tools/scan_input_cone.py`` shows on
+       both final netlists that each scan input reaches only one chain
+       head, through buffers, and with ``scan_en`` at 0 every scan flop
+       takes ``D``. ``shift`` still times the scan inputs at 10 ns.
+     - ``runs/signoff-2.rst``, the ``cluster-slack2`` run

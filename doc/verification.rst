@@ -414,10 +414,10 @@ together with the mutants.
 Own sign-off scripts
 --------------------
 
-The ``signoff`` command judges each level on its own. Six scripts of the
+The ``signoff`` command judges each level on its own. Seven scripts of the
 project measure what it leaves out: timing and clock insertion across the
 hierarchy, the SLVT share, the tile utilisation and the cluster channels, the
-scan chains and unknown values after reset. Each prints progress lines that
+scan chains, the cone of each scan input and unknown values after reset. Each prints progress lines that
 begin with its name and ends with one line that holds ``PASS`` or ``FAIL`` and
 its figure. It exits non-zero on a miss, and also when an input, a tool or a
 report section is missing, a line cannot be read, or it stops or times out.
@@ -436,7 +436,7 @@ report section is missing, a line cannot be read, or it stops or times out.
      - ``layout/final.v`` and ``parasitics/SS.spef`` or ``FF.spef`` of
        ``build/signoff/tile`` and ``build/signoff/cluster``,
        ``flow/constraints/cluster.sdc``
-     - no negative slack, and every driver has parasitics
+     - no negative slack, and every driver with a load has parasitics
    * - ``tools/clock_insertion.tcl``
      - clock arrival from ``clk`` at every flop and SRAM clock pin, flat, in
        ``func`` at SS
@@ -462,6 +462,13 @@ report section is missing, a line cannot be read, or it stops or times out.
      - every chain repeats its input, inverted when its length is odd, the
        lengths of each group add up to its scan flops and differ by one at
        most
+   * - ``tools/scan_input_cone.py``
+     - the cells that each ``scan_in`` port of the tile (16) and of the
+       cluster (136) reaches
+     - ``layout/final.v`` of both levels
+     - every port reaches exactly one pin through buffers and inverters of
+       one load, a scan flop's ``SI`` or a tile's ``scan_in``; the ``func``
+       mode's setup exception on ``scan_in`` rests on it
    * - ``tools/fourstate.py``, ``tests/fourstate/fourstate_tb.sv``
      - ``mask_ready``, ``opnd_ready``, ``drain_valid``, ``drain_last``,
        ``reg_ack``, and ``drain_data`` and ``reg_rdata`` while they are
@@ -623,6 +630,11 @@ Each script was seen to fail on a bad input:
        annotate only the ``clk`` net of each level
      - ``flat_timing: FAIL 1411069 drivers have no parasitics and 1 have
        only some``
+   * - ``scan_input_cone``
+     - the tile's final netlist with one flop's ``D`` moved to
+       ``scan_in[3]``
+     - ``scan_input_cone: FAIL tile: scan_in[3] reaches 2 pins on net
+       scan_in[3]``
    * - ``flat_timing``, counting only loaded drivers
      - second-pass netlists, the cluster's SPEF and a tile SPEF that holds
        one net

@@ -5,7 +5,7 @@ CHECK_THREADS ?= 3
 CHECK_TIMEOUT ?= 5400
 FLAT_RUN := timeout $(CHECK_TIMEOUT) sta -threads $(CHECK_THREADS) -no_init -no_splash -exit
 OWN_CHECKS := check-flat-timing check-clock-insertion check-slvt-share check-floorplan-measure \
-    check-scan-tile check-scan-cluster check-fourstate
+    check-scan-tile check-scan-cluster check-scan-input-cone check-fourstate
 
 .PHONY: signoff signoff-tile signoff-cluster own-checks $(OWN_CHECKS)
 
@@ -76,6 +76,10 @@ check-scan-tile:
 check-scan-cluster:
 	$(call run_check,scan_shift,$(CHECKS_DIR)/scan_cluster.log,\
 	    python3 tools/scan_shift.py cluster --jobs $(CHECK_THREADS) --out $(CHECKS_DIR)/scan)
+
+# the structure on which the func mode's setup exception on scan_in rests
+check-scan-input-cone:
+	$(call run_check,scan_input_cone,$(CHECKS_DIR)/scan_input_cone.log,python3 tools/scan_input_cone.py)
 
 check-fourstate:
 	$(call run_check,fourstate,$(CHECKS_DIR)/fourstate.log,\

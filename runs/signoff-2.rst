@@ -160,7 +160,17 @@ The fix waits for the next pass of the top's tree (review finding T12).
 The setup misses in ``func`` run from the cluster's scan inputs to the
 tiles' chain heads. The tile's view has no arc that depends on
 ``scan_en``, so holding it at 0 at the top does not remove them (finding
-T14).
+T14). ``tools/scan_input_cone.py`` shows on both final netlists that every
+scan input reaches exactly one chain head through buffers, so the ``func``
+mode now drops the setup check from the scan inputs and keeps their hold.
+
+With that exception (``cluster-slack2``: slack, exceptions, constrained
+and sdc, 4 jobs), ``exceptions``, ``constrained`` and ``sdc`` still pass,
+setup passes at TT and FF, and setup at SS reads -91.2 ps on 319 endpoints,
+from ``u_broadcaster/launch_data_q[37]`` to the spine stage of column 3.
+That path crosses most of the spine in one cycle, and the route's wires are
+slower there than the global route's estimate on which it was repaired.
+Hold is unchanged.
 
 The cluster's route stage times its own extraction, which read 2.5 fF on
 the 240 um trunk nets, where sign-off's SPEF holds 37.0 fF. The stage's

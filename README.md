@@ -35,7 +35,7 @@ from the tile's size.
 |---|---|---|---|
 | tile setup slack, SS, `func` | -53 ps at placement, 0 at sign-off | sign-off -5.5 ps (3 endpoints); -304.9 ps in the first pass, all from `scan_en` | `runs/signoff-2.rst` (layout `e46234e`) |
 | tile hold slack, FF | 0 | sign-off -13.4 ps at FF (128 endpoints) and -7.3 ps at SS, no ECO yet; -75.1 ps in the first pass | `runs/signoff-2.rst` (layout `e46234e`) |
-| cluster top setup slack, SS, `func` | as the tile | sign-off -269.2 ps from the scan inputs to the tiles' chain heads, on the tile's final views; hold -207.1 ps at SS from the tiles' drain outputs to the collector (flat timing -69.2 ps) | `runs/signoff-2.rst` (layout `e46234e`) |
+| cluster top setup slack, SS, `func` | as the tile | sign-off -91.2 ps (broadcaster to the spine stage of column 3) on the tile's final views, with the setup check dropped from the scan inputs in `func`; hold -207.1 ps at SS from the tiles' drain outputs to the collector (flat timing -69.2 ps) | `runs/signoff-2.rst` (layout `e46234e`, constraints of this commit) |
 | sustained rate, `pair_cycles * lanes` | at most 65,536 | 2,048 x 32 = 65,536 | bench `+test=workload`, `signoff run --only bench` at `9c90b4f` |
 | dispatch latency | at most 6 cycles | 6 (DISPATCH 5) | top unit bench at `2702754`; 5 before the broadcaster's launch register |
 | tile cells | 56,000 locked (28,000 planned) | 166,108 synthesised (154,953 logic cells), 175,095 after the tree's and global route's repair | `runs/tile-route-4.rst` |
