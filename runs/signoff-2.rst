@@ -192,6 +192,38 @@ scripts by ``TILE_NETLIST``, ``CLUSTER_NETLIST``, ``TILE_SPEF`` and
    clock_insertion: top registers 8469, 881.9 to 972.9 ps
    clock_insertion: FAIL SS final: insertion 728.0 to 972.9 ps (limit 595), skew 245.0 ps (limit 100) over 195669 sinks
    scan_shift: PASS tile: 16 of 16 chains flushed (tile 16 chains of 1461 to 1462)
+   scan_shift: PASS cluster: 136 of 136 chains flushed (... top 8 chains of 1068 to 1069)
+   scan_input_cone: PASS every scan input of both levels reaches only a chain head
+   slvt_share: PASS SLVT share tile 28.8%, cluster 27.8%, limit 35% at each level
+   floorplan_measure: PASS tile starting utilisation 53.7% (final 60.2%), channels 10.800 to 10.800 um (limit 12), spine 40.500 um (plan 40.5)
+   fourstate: PASS 0 unknown control outputs in 966 checks
+
+After the ``func`` exception on the scan inputs, the four flat sessions
+(4 threads each, about 10 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS
+     - hold WNS
+     - worst hold endpoint
+   * - ``func`` SS
+     - -111.0 ps (chain tails to ``scan_out``)
+     - -69.2 ps
+     - drain collector
+   * - ``func`` FF
+     - +97.0 ps
+     - -65.5 ps
+     - drain collector
+   * - ``shift`` SS
+     - +474.2 ps
+     - -171.9 ps
+     - removal at the core reset synchroniser
+   * - ``shift`` FF
+     - +671.4 ps
+     - -52.5 ps
+     - drain collector
 
 The flat session had stopped in the first pass on 17,951 drivers without
 parasitics. They drive nothing (the trees' dummy loads, open gate outputs,

@@ -40,14 +40,14 @@ from the tile's size.
 | dispatch latency | at most 6 cycles | 6 (DISPATCH 5) | top unit bench at `2702754`; 5 before the broadcaster's launch register |
 | tile cells | 56,000 locked (28,000 planned) | 166,108 synthesised (154,953 logic cells), 175,095 after the tree's and global route's repair | `runs/tile-route-4.rst` |
 | top cells | 36,000 locked (54,000 allowed in synthesis) | 43,075 synthesised | `make cluster-synth` at `97c2429` |
-| SLVT share of instances | at most 35% | 28.8% of the tile after global route; 27.2% of the tile and 27.4% of the top on the first pass's final netlists | `runs/tile-route-4.rst`, `runs/signoff-1.rst` |
+| SLVT share of instances | at most 35% | 28.8% of the tile and 27.8% of the top (second-pass final netlists) | `make check-slvt-share` on the second pass |
 | static IR drop per rail, tile | 0.7% | passes at SS on the workload (second pass); 3.01 mV on VDD (0.48%) and 3.26 mV on VSS (0.52%) in the first pass | `runs/signoff-2.rst`, `runs/signoff-1.rst` |
 | static IR drop, top share at power-virus power, sign-off | 1.7% | 12.2 mV on VDD (1.93%) and 11.5 mV on VSS (1.83%) at 764 mW, each tile at 93 mW, worst at the tiles' single feed points | `runs/signoff-2.rst` (layout `e46234e`) |
 | clock insertion and skew, cluster pin to every flop and SRAM | 595 ps, 100 ps | flat at SS: 728.0 to 972.9 ps, skew 245.0 ps; tile pins at 442 to 469 ps, 286 to 424 ps inside the tiles, top registers at 882 to 973 ps. Port skew passes at both levels; clock slew at TT 104.3 ps (tile) and 114.5 ps (top) against 60 ps | `make check-clock-insertion` on the second pass, `runs/signoff-2.rst` |
 | mutants caught | 26 of 30, 14 of 20 in control | cluster 25 of 30 and 16 of 20, the five survivors change no output (proofs on their modules); tile 26 of 30 and 16 of 20 | `runs/signoff-2.rst`, Verification guide, Mutants |
 | coverage of the RTL | 90% of lines and of branches | both levels pass | `runs/signoff-2.rst` |
-| scan chains flushed, final netlists | every chain | tile 16 of 16 and cluster 136 of 136 on the first pass; not rerun on the second | `runs/signoff-1.rst` |
-| flat timing across both levels | 0 | `func` at SS: setup -305.9 ps (scan inputs to tile chain heads), hold -69.2 ps (drain collector); the other three sessions not run | `make flat-timing-func-SS` on the second pass |
+| scan chains flushed, final netlists | every chain | tile 16 of 16 (1,461 to 1,462 flops, chained by clock branch); cluster 136 of 136 (top 8 of 1,068 to 1,069) | `make check-scan-tile`, `make check-scan-cluster` on the second pass |
+| flat timing across both levels | 0 | `func` at SS: setup -111.0 ps (chain tails to `scan_out`), hold -69.2 ps (drain collector); `func` at FF: setup +97.0 ps, hold -65.5 ps; `shift`: hold -171.9 ps at SS (core reset synchroniser) and -52.5 ps at FF | `make check-flat-timing` sessions on the second pass |
 
 The power-virus IR maps of the first grid, kept as the views from before
 any grid change: `runs/tile-ir-vdd-before.png`, `runs/tile-ir-vss-before.png`
@@ -84,7 +84,7 @@ check, and `signoff run --early` on both levels. `.ci/run` calls it.
 | `make signoff` | both levels from RTL to GDS, both whole sign-off runs and the project's own checks |
 | `make cluster-ir-estimate` | the top-only IR estimate with the tiles as current sources |
 | `make ir-maps` | maps of both rails of both levels from the sign-off runs' `ir` voltage files (`IR_MAP_TILE_RUN`, `IR_MAP_CLUSTER_RUN` name a run of the check alone) |
-| `make own-checks` | the project's own checks: flat timing, flat clock insertion, SLVT share, floorplan measures, scan flush of both levels, four-state simulation |
+| `make own-checks` | the project's own checks: flat timing, flat clock insertion, SLVT share, floorplan measures, scan flush of both levels, scan input cones, four-state simulation |
 
 `build/` holds every generated file and may be a link to a cache folder.
 Every stage reruns when the content of its inputs changes.
