@@ -41,7 +41,7 @@ from the tile's size.
 | tile cells | 56,000 locked (28,000 planned) | 166,108 synthesised (154,953 logic cells), 175,095 after the tree's and global route's repair | `runs/tile-route-4.rst` |
 | top cells | 36,000 locked (54,000 allowed in synthesis) | 43,075 synthesised | `make cluster-synth` at `97c2429` |
 | SLVT share of instances | at most 35% | 28.8% of the tile and 27.8% of the top (second-pass final netlists) | `make check-slvt-share` on the second pass |
-| static IR drop per rail, tile | 0.7% | passes at SS on the workload (second pass); 3.01 mV on VDD (0.48%) and 3.26 mV on VSS (0.52%) in the first pass | `runs/signoff-2.rst`, `runs/signoff-1.rst` |
+| static IR drop per rail, tile | 0.7% | 4.06 mV (0.65%) at SS on the workload, worst rail, second pass; 3.01 mV on VDD (0.48%) and 3.26 mV on VSS (0.52%) in the first pass | `runs/signoff-2.rst`, `runs/signoff-1.rst` |
 | static IR drop, top share at power-virus power, sign-off | 1.7% | 12.2 mV on VDD (1.93%) and 11.5 mV on VSS (1.83%) at 764 mW, each tile at 93 mW, worst at the tiles' single feed points | `runs/signoff-2.rst` (layout `e46234e`) |
 | clock insertion and skew, cluster pin to every flop and SRAM | 595 ps, 100 ps | flat at SS: 728.0 to 972.9 ps, skew 245.0 ps; tile pins at 442 to 469 ps, 286 to 424 ps inside the tiles, top registers at 882 to 973 ps. Port skew passes at both levels; clock slew at TT 104.3 ps (tile) and 114.5 ps (top) against 60 ps | `make check-clock-insertion` on the second pass, `runs/signoff-2.rst` |
 | mutants caught | 26 of 30, 14 of 20 in control | cluster 25 of 30 and 16 of 20, the five survivors change no output (proofs on their modules); tile 26 of 30 and 16 of 20 | `runs/signoff-2.rst`, Verification guide, Mutants |
