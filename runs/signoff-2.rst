@@ -172,6 +172,11 @@ That path crosses most of the spine in one cycle, and the route's wires are
 slower there than the global route's estimate on which it was repaired.
 Hold is unchanged.
 
+The worst slew, 4.55 ns at ``u_test_control/u_core_reset_sync/_5_/A2``,
+is on ``scan_mode``: the port drives 14 loads across the die with no
+buffer, because the flow's repair leaves an input under case analysis alone.
+The top's placement needs an input buffer on it by hand.
+
 The cluster's route stage times its own extraction, which read 2.5 fF on
 the 240 um trunk nets, where sign-off's SPEF holds 37.0 fF. The stage's
 figures (setup +91.0 ps, hold -178.6 ps) are therefore not used; the
