@@ -37,9 +37,27 @@ read_db $view_db
 
 # Extract the routed tile. An earlier database gives early views for the
 # cluster's tree and routing, with estimated parasitics.
+# The extraction goes to timing only through a SPEF: without read_spef
+# every driver is left unannotated and the view carries pin loads alone
+# (the tile's registers then read 170 to 298 ps behind its clock pin at SS,
+# where the routed wires give 283 to 420).
 if {[string match *6_final.odb $view_db]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set view_spef $view_dir/views_$corner.spef
+    write_spef $view_spef
+    read_spef $view_spef
+    file delete $view_spef
+    # Every loaded driver must carry parasitics. The ones left are tie cells and
+    # drivers with no load (1,054 on the second-pass tile, of 176,199).
+    sta::with_output_to_variable annotation { report_parasitic_annotation }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        error "views: no parasitic annotation report"
+    }
+    if {$unannotated > 2000} {
+        error "views: $unannotated drivers carry no parasitics"
+    }
+    puts "views: $unannotated drivers carry no parasitics (tie cells and unloaded drivers)"
 } else {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
@@ -71,3 +89,23 @@ read_sdc $view_sdc
 set view $view_dir/abt_tile_$corner.lib
 write_timing_model -library_name abt_tile_$corner -cell_name abt_tile $view
 puts [format "views: wrote %s, setup %.1f ps, hold %.1f ps" $view [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# The mean late clock arrival at the tile's registers from its clock pin,
+# which the cluster's tree adds to the tile pin's arrival to balance the top's
+# registers to the tiles' mean insertion. The view itself states no latency.
+set arrivals {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        lappend arrivals $arrival
+    }
+}
+if {[llength $arrivals] < 1000} {
+    error "views: only [llength $arrivals] register clock pins have an arrival"
+}
+set insertion [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+set insertion_file [open $view_dir/abt_tile_$corner.insertion w]
+puts $insertion_file [format "%.1f" $insertion]
+close $insertion_file
+puts [format "views: mean clock arrival %.1f ps over %d register clock pins, in %s" $insertion \
+    [llength $arrivals] $view_dir/abt_tile_$corner.insertion]
