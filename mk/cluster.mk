@@ -98,25 +98,42 @@ cluster-ir-estimate: cluster-place
 	            --net $$net --bumps $(CLUSTER_DIR)/bumps/bumps.csv --limit $(CLUSTER_IR_BUDGET_MV) \
 	            --out $(CLUSTER_DIR)/ir/$$net.png || exit 1; done'
 
+# The clock tree, its repairs and the routes are timed on the tile's final
+# views. The early views, from the tile's clock tree database with estimated
+# wires, give the tile's outputs 20 ps (FF) to 38 ps (SS) less
+# clock-to-output than the routed tile's (dr_valid at FF: 334 against
+# 354 ps), and the top's tree needs the routed tile's insertion.
+CLUSTER_FINAL_LIB ?= build/tile/abt_tile_slow.lib
+CLUSTER_FINAL_FAST_LIB ?= build/tile/abt_tile_fast.lib
+CLUSTER_LATE_RUN = env THREADS=$(CLUSTER_THREADS) TILE_LIB=$(CLUSTER_FINAL_LIB) TILE_FAST_LIB=$(CLUSTER_FINAL_FAST_LIB) \
+    TILE_LEF=$(CLUSTER_TILE_LEF) SDC=$(CLUSTER_SDC)
+
 # clock tree and the setup and hold repair that follows it
 CLUSTER_TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_SL
-CLUSTER_TRUNK_STEP ?= 240
+# Stages of 240 um took about 105 ps each at SS, estimated without the
+# trunk's wide rule and flat on the extracted route alike (the extraction
+# gives the double-width wire about single-width resistance: 3.4 kOhm and
+# 40 fF on a 237 um stage). Stages of 120 um take about 50 ps, and the
+# farthest column's pin comes 40 ps earlier (430 against 470 ps at the
+# tree stage).
+CLUSTER_TRUNK_STEP ?= 120
 CLUSTER_TAP_BUFFER ?= BUFx12f_ASAP7_75t_SL
 CLUSTER_PAD_BUFFER ?= BUFx2_ASAP7_75t_L
 CLUSTER_PAD_TOLERANCE ?= 5
-# The tile's registers sit about 410 ps behind its clock pin at SS (the
-# tile clock tree record), and the top's registers are balanced to that.
-CLUSTER_TILE_INSERTION ?= 410
+# The top's registers are balanced to the tiles' mean insertion: the tile
+# pin's arrival plus the mean clock arrival at the routed tile's registers
+# at SS, which the tile's slow view stage writes beside the view.
+CLUSTER_TILE_INSERTION_FILE ?= build/tile/abt_tile_slow.insertion
 CLUSTER_HOLD_MARGIN ?= 10
-CLUSTER_POST_PLACE := flow/cluster/corners.tcl flow/cluster/scan_enable_timing.tcl $(CLUSTER_TILE_LIB) $(CLUSTER_TILE_FAST_LIB)
+CLUSTER_POST_PLACE := flow/cluster/corners.tcl flow/cluster/scan_enable_timing.tcl $(CLUSTER_FINAL_LIB) $(CLUSTER_FINAL_FAST_LIB)
 
-cluster-cts: cluster-place
+cluster-cts: cluster-place tile-views
 	@flow/stage.sh $(CLUSTER_DIR)/5_cts.hash $(CLUSTER_DIR)/4_place.odb $(CLUSTER_SDC) $(CLUSTER_POST_PLACE) \
-	    flow/cluster/cts.tcl -- \
-	    $(CLUSTER_RUN) IN=$(CLUSTER_DIR)/4_place.odb OUT=$(CLUSTER_DIR)/5_cts.odb REPORT=$(CLUSTER_DIR)/5_cts.rpt \
+	    $(CLUSTER_TILE_INSERTION_FILE) flow/cluster/cts.tcl -- \
+	    $(CLUSTER_LATE_RUN) IN=$(CLUSTER_DIR)/4_place.odb OUT=$(CLUSTER_DIR)/5_cts.odb REPORT=$(CLUSTER_DIR)/5_cts.rpt \
 	    CLOCK_REPORT=$(CLUSTER_DIR)/5_cts_clock.rpt TRUNK_BUFFER=$(CLUSTER_TRUNK_BUFFER) TRUNK_STEP=$(CLUSTER_TRUNK_STEP) \
 	    TAP_BUFFER=$(CLUSTER_TAP_BUFFER) PAD_BUFFER=$(CLUSTER_PAD_BUFFER) PAD_TOLERANCE=$(CLUSTER_PAD_TOLERANCE) \
-	    TILE_INSERTION=$(CLUSTER_TILE_INSERTION) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) \
+	    TILE_INSERTION_FILE=$(CLUSTER_TILE_INSERTION_FILE) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) \
 	    taskset -c $(CLUSTER_CPUS) bash -c 'openroad -no_init -exit flow/cluster/cts.tcl > $(CLUSTER_DIR)/5_cts.log 2>&1 \
 	        || { tail -20 $(CLUSTER_DIR)/5_cts.log; exit 1; }; grep "^cts" $(CLUSTER_DIR)/5_cts.log'
 
@@ -126,7 +143,7 @@ CLUSTER_LAYER_ADJUSTMENT ?= 0.25
 cluster-grt: cluster-cts
 	@flow/stage.sh $(CLUSTER_DIR)/6_grt.hash $(CLUSTER_DIR)/5_cts.odb $(CLUSTER_SDC) $(CLUSTER_POST_PLACE) \
 	    flow/cluster/global_route.tcl -- \
-	    $(CLUSTER_RUN) IN=$(CLUSTER_DIR)/5_cts.odb OUT=$(CLUSTER_DIR)/6_grt.odb REPORT=$(CLUSTER_DIR)/6_grt.rpt \
+	    $(CLUSTER_LATE_RUN) IN=$(CLUSTER_DIR)/5_cts.odb OUT=$(CLUSTER_DIR)/6_grt.odb REPORT=$(CLUSTER_DIR)/6_grt.rpt \
 	    CONGESTION=$(CLUSTER_DIR)/6_grt_congestion.rpt GUIDES=$(CLUSTER_DIR)/6_grt.guide \
 	    LAYER_ADJUSTMENT=$(CLUSTER_LAYER_ADJUSTMENT) \
 	    taskset -c $(CLUSTER_CPUS) bash -c 'openroad -no_init -exit flow/cluster/global_route.tcl > $(CLUSTER_DIR)/6_grt.log 2>&1 \
@@ -138,7 +155,7 @@ CLUSTER_ROUTE_END_ITER ?= 0
 cluster-route: cluster-grt
 	@flow/stage.sh $(CLUSTER_DIR)/7_route.hash $(CLUSTER_DIR)/6_grt.odb $(CLUSTER_SDC) $(CLUSTER_POST_PLACE) \
 	    flow/cluster/detail_route.tcl -- \
-	    $(CLUSTER_RUN) THREADS=$(CLUSTER_ROUTE_THREADS) IN=$(CLUSTER_DIR)/6_grt.odb OUT=$(CLUSTER_DIR)/final.odb \
+	    $(CLUSTER_LATE_RUN) THREADS=$(CLUSTER_ROUTE_THREADS) IN=$(CLUSTER_DIR)/6_grt.odb OUT=$(CLUSTER_DIR)/final.odb \
 	    DEF=$(CLUSTER_DIR)/final.def DRC=$(CLUSTER_DIR)/7_route_drc.rpt REPORT=$(CLUSTER_DIR)/7_route.rpt \
 	    END_ITER=$(CLUSTER_ROUTE_END_ITER) taskset -c $(CLUSTER_ROUTE_CPUS) bash -c 'openroad -no_init -exit flow/cluster/detail_route.tcl > $(CLUSTER_DIR)/7_route.log 2>&1 \
 	        || { tail -20 $(CLUSTER_DIR)/7_route.log; exit 1; }; grep "^detail route" $(CLUSTER_DIR)/7_route.log'

@@ -269,3 +269,12 @@ not taken.
      - 0
      - not run
      - 550,000 die
+   * - ``cluster-cts-3``, trial on the tile's final views, 120 um trunk stages
+     - cluster
+     - global route (not routed)
+     - -3.0 (estimate)
+     - -3.0 (estimate)
+     - 6.4 at SS, 5.5 at FF (estimate)
+     - 0
+     - -
+     - 550,000 die, 50,457 cells

@@ -169,8 +169,16 @@ for {set column 0} {$column < 3} {incr column} {
 }
 
 # Pad every register region to the tiles' mean insertion, which is the tile
-# pin's arrival plus the tile's own insertion.
-set register_target [expr {$tile_target + $::env(TILE_INSERTION)}]
+# pin's arrival plus the mean clock arrival at the tile's registers, as the
+# tile's slow view stage measured it on the routed tile.
+set insertion_file [open $::env(TILE_INSERTION_FILE)]
+set tile_insertion [string trim [read $insertion_file]]
+close $insertion_file
+if {![string is double -strict $tile_insertion] || $tile_insertion <= 0} {
+    error "cts: no tile insertion in $::env(TILE_INSERTION_FILE)"
+}
+puts [format "cts: tile insertion %.1f ps from %s" $tile_insertion $::env(TILE_INSERTION_FILE)]
+set register_target [expr {$tile_target + $tile_insertion}]
 for {set column 0} {$column < 4} {incr column} {
     set pins [dict get $region_pins $column]
     set tap [$block findInst clk_top_tap_$column]

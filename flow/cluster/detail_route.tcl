@@ -53,8 +53,16 @@ puts "detail route: $markers router violations"
 write_db $::env(OUT)
 write_def $::env(DEF)
 
-# time on the extracted wires at both corners
+# Time on the extracted wires at both corners. The extraction reaches timing
+# only through a SPEF: without read_spef the drivers kept the estimates of
+# the global route (2.5 fF on a trunk net that sign-off extracts at 37 fF).
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set route_spef [file rootname $::env(OUT)].spef
+write_spef $route_spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $route_spef
+}
 foreach corner {slow fast} {
     set setup [sta::worst_slack -corner $corner -max]
     set hold [sta::worst_slack -corner $corner -min]

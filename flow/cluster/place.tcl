@@ -22,9 +22,15 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-# repair slew, load and long wires, then legalise
+# Repair slew, load and long wires, then legalise. The repair leaves a net
+# alone whose driver is held constant by case analysis, and func holds
+# scan_mode at 0: its port net then reached its loads across the die
+# unbuffered (4.55 ns of slew at the core reset synchroniser at sign-off).
+# The case analysis is lifted for the repair and set again after it.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 check_placement -verbose
 
@@ -35,6 +41,8 @@ report_checks -path_delay max -format full_clock_expanded -fields {slew cap fano
 report_checks -path_delay min -format full_clock_expanded -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
+set scan_mode_net [[[ord::get_db_block] findBTerm scan_mode] getNet]
+puts [format "place: the scan_mode port net %s reaches %d pins" [$scan_mode_net getName] [$scan_mode_net getITermCount]]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
