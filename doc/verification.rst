@@ -658,6 +658,11 @@ Each script was seen to fail on a bad input:
      - ``scan_shift: FAIL cluster: 128 of 136 chains flushed (u_tile0 16
        chains of 1461 to 1462; ...; top 0 of 8 chains)``, after one line
        ``scan_out[128] (top) never repeats scan_in`` for each top chain
+   * - tile view stage's parasitics guard (``flow/tile/views.tcl``)
+     - the final tile with the extraction not read back (``read_spef`` left
+       out of a scratch copy of the script)
+     - ``views: 176199 drivers carry no parasitics``, exit status 1; with
+       the SPEF read back the stage reads 1,054 and writes the views
    * - ``fourstate``
      - the RTL with the reset of ``run_q`` in ``abt_test_control`` taken out
      - ``fourstate: FAIL no reg_ack for address 0x000 within 200 cycles``,
