@@ -204,10 +204,15 @@ outline, so the plan was checked again against the new figures.
      - The trunk is built of four SLVT ``BUFx16f`` stages on a rule of twice
        the M6 width and spacing. The first tree, with its wires estimated
        as plain M6, puts the tile pins at 434 to 444 ps, still about 130 ps
-       over. The miss stays open until the trunk is measured on extracted
-       wires.
-     - ``runs/cluster-cts-1.rst``, then the flat insertion and skew
-       measurement after routing (not yet run)
+       over. Measured flat on the second pass's extracted route, the pins
+       sit at 442 to 469 ps: the extraction gives the double-width trunk
+       about single-width resistance (3.4 kOhm and 40 fF on a 237 um stage,
+       about 105 ps a stage). Stages of 120 um bring the far column to
+       about 430 ps at the tree stage. The miss stays open; the far column
+       is 958 um from the clock pin.
+     - ``runs/cluster-cts-1.rst``, ``runs/cluster-cts-3.rst``, and the
+       flat insertion and skew measurement (``clock_insertion``) of
+       ``runs/signoff-2.rst``
    * - T3
      - Outputs at the east end (``drain_valid``, ``drain_last``) were gated
        by the core reset synchroniser at the west end, and the broadcaster
@@ -341,3 +346,21 @@ outline, so the plan was checked again against the new figures.
        head, through buffers, and with ``scan_en`` at 0 every scan flop
        takes ``D``. ``shift`` still times the scan inputs at 10 ns.
      - ``runs/signoff-2.rst``, the ``cluster-slack2`` run
+   * - T15
+     - The tile's final timing views were written with no wire parasitics:
+       the view stage extracted the routed tile but never read the result
+       back, and ``extract_parasitics`` reaches timing only through a SPEF.
+       176,199 drivers were unannotated, the registers read 170 to 298 ps
+       behind the clock pin at SS where the wires give 283 to 420, and the
+       drain outputs' clock-to-output at FF read 234 ps where it is 354.
+       The cluster's sign-off on those views read hold at the drain
+       collector 138 ps worse than flat timing of the same layout.
+     - high
+     - The stage writes the extraction as a SPEF and reads it back, and
+       stops when over 2,000 drivers carry no parasitics (1,054 remain:
+       tie cells and unloaded drivers). It also writes the registers' mean
+       clock arrival, to which the cluster's tree balances the top's
+       registers. The cluster's route stage had the same fault in its own
+       timing lines and reads its SPEF back too.
+     - the guard's failing run in Verification (own checks), the third
+       pass's sign-off record, ``runs/cluster-cts-3.rst``
