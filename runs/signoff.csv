@@ -1,16 +1,33 @@
 name,figure,value
+cluster,bench_cycles,18979
+cluster,bench_lanes,32
+cluster,bench_pair_cycles,2048
+cluster,cell_area_um2,7309.58
+cluster,core_area_um2,546286
+cluster,die_area_um2,550000
+cluster,excepted_endpoints,482
+cluster,exceptions,11
+cluster,hold_slack_ns,-0.132199
+cluster,lane_cycles_per_pair,65536
+cluster,max_delays_ns,1.06667
+cluster,period_ns,1.06667
+cluster,power_mw,763.714
+cluster,setup_slack_ns,-0.091206
+cluster,synth_cells,43067
+cluster,timed_endpoints,40039
+cluster,wire_length_um,1.06554e+06
 tile,bench_cycles,18979
 tile,bench_lanes,32
 tile,bench_pair_cycles,2048
-tile,cell_area_um2,25957.1
+tile,cell_area_um2,24477.4
 tile,core_area_um2,55614.4
 tile,die_area_um2,56642.3
 tile,excepted_endpoints,0
-tile,exceptions,1
-tile,hold_slack_ns,-0.076291
+tile,exceptions,2
+tile,hold_slack_ns,-0.013408
 tile,period_ns,1.06667
-tile,power_mw,89.2932
-tile,setup_slack_ns,-0.304859
-tile,synth_cells,166108
-tile,timed_endpoints,119651
-tile,wire_length_um,1.24013e+06
+tile,power_mw,86.4866
+tile,setup_slack_ns,-0.005538
+tile,synth_cells,166100
+tile,timed_endpoints,96150
+tile,wire_length_um,1.20941e+06
