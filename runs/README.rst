@@ -278,3 +278,21 @@ not taken.
      - 0
      - -
      - 550,000 die, 50,457 cells
+   * - ``signoff-3``, tile, whole run (``build/signoff/tile``)
+     - tile
+     - sign-off, SIGNOFF OPEN
+     - -5.5 (sign-off)
+     - -13 (sign-off)
+     - -13.4 at FF (sign-off)
+     - 0
+     - 498 judged markers
+     - 56,642 die
+   * - ``signoff-3``, cluster, whole run on the corrected tile views (``build/signoff/cluster``)
+     - cluster
+     - sign-off, SIGNOFF OPEN
+     - -91.2 (sign-off)
+     - -7,260 (sign-off)
+     - -57.0 at FF (sign-off)
+     - 0
+     - 4,042 judged markers
+     - 550,000 die
