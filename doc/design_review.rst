@@ -315,16 +315,22 @@ outline, so the plan was checked again against the new figures.
      - ``runs/tile-cts-2.rst``, ``runs/signoff-2.rst``
    * - T12
      - The cluster's top registers are balanced to the tile pin's arrival
-       plus 410 ps, but the tile's drain outputs leave it 338 ps after its
-       clock pin at the earliest, so the drain collector misses hold by
-       up to 207 ps at SS on the tile's views. Flat timing of the same
-       layout reads -69.2 ps there.
+       plus 410 ps, and the drain collector missed hold by up to 207 ps at
+       SS from the tiles' drain outputs on the tile's views. Flat timing of
+       the same layout read -69.2 ps, on a different path: from the
+       ``drain_ready`` port to the collector.
      - high
-     - Not fixed yet. The top's registers must sit at the tile's port
-       registers' arrival rather than at its mean insertion, with setup on
-       the paths from the tiles' status outputs into the broadcaster
-       (+9.7 ps) repaired at the same time.
-     - ``runs/signoff-2.rst``
+     - The views had no wires (T15), which made the tiles' outputs leave
+       120 ps early. On the corrected views the tiles' outputs to the
+       collector pass hold (whole run: +10.8 ps at SS in ``func``), and the
+       worst hold at the top is the ``drain_ready`` port, which has no
+       input buffer (-57.0 ps at FF), as flat timing says. The next cluster
+       flow balances the top's registers to the routed tile's mean
+       insertion (363.4 ps) and repairs on the final views; it is tried to
+       global route only. Open: ``drain_ready`` and the other unbuffered
+       ports.
+     - ``runs/signoff-2.rst``, ``runs/signoff-3.rst``,
+       ``runs/cluster-cts-3.rst``
    * - T13
      - The bench judged ``reg_ack`` at the first ``reg_clk`` edge of a
        register-port reset that is low from time zero, before the reset had
@@ -362,5 +368,5 @@ outline, so the plan was checked again against the new figures.
        clock arrival, to which the cluster's tree balances the top's
        registers. The cluster's route stage had the same fault in its own
        timing lines and reads its SPEF back too.
-     - the guard's failing run in Verification (own checks), the third
-       pass's sign-off record, ``runs/cluster-cts-3.rst``
+     - the guard's failing run in Verification (own checks),
+       ``runs/signoff-3.rst``, ``runs/cluster-cts-3.rst``
