@@ -18,14 +18,15 @@ in a second pass and are routed, with the router stopped after its first
 iteration, and both have a GDS; the cluster's GDS holds the eight tiles
 (`runs/tile-route-4.rst`, `runs/signoff-2.rst`). The RTL is frozen at
 `ec25f85`, with later changes to assertions only (`doc/plan.rst`, RTL
-freeze). The second pass was judged by `signoff run --only` groups, each
-with its own `--out`, since the cluster's DRC alone takes longer than a
-working session: every check of the tile ran, and every check of the
-cluster but DRC. Neither level has had a whole run in this pass; the tile's
-first whole run is recorded in `runs/signoff-1.rst`. Every miss is listed
-in `signoff/pending`. Most come from the routes' unfinished iterations
-(shorts, spacing), from hold at the cluster's interface to the tiles, and
-from the tile's size.
+freeze). `signoff run` has run whole on both levels of the second pass, in
+`func` and `shift` at SS, TT and FF, and both end in SIGNOFF OPEN: every
+miss is listed in `signoff/pending` (`runs/signoff-3.rst`). Most come from
+the routes' unfinished iterations (shorts, spacing, DRC), from the clock
+insertion over the far tile column, from unbuffered ports at the top, and
+from the tile's size. The cluster's flow has since moved to the tile's
+final views for its tree, repairs and routes, tried to global route only
+(`runs/cluster-cts-3.rst`); the signed-off figures below are from the
+layouts of flow `e46234e`.
 
 ![Routed tile, second pass, first iteration of the router](runs/tile-route-4.png)
 
@@ -33,16 +34,17 @@ from the tile's size.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile setup slack, SS, `func` | -53 ps at placement, 0 at sign-off | sign-off -5.5 ps (3 endpoints); -304.9 ps in the first pass, all from `scan_en` | `runs/signoff-2.rst` (layout `e46234e`) |
-| tile hold slack, FF | 0 | sign-off -13.4 ps at FF (128 endpoints) and -7.3 ps at SS, no ECO yet; -75.1 ps in the first pass | `runs/signoff-2.rst` (layout `e46234e`) |
-| cluster top setup slack, SS, `func` | as the tile | sign-off -91.2 ps (broadcaster to the spine stage of column 3) on the tile's final views, with the setup check dropped from the scan inputs in `func`; hold -207.1 ps at SS from the tiles' drain outputs to the collector (flat timing -69.2 ps) | `runs/signoff-2.rst` (layout `e46234e`, constraints of this commit) |
+| tile setup slack, SS, `func` | -53 ps at placement, 0 at sign-off | sign-off -5.5 ps (3 endpoints); -304.9 ps in the first pass, all from `scan_en` | `runs/signoff-3.rst`, whole run (layout `e46234e`) |
+| tile hold slack, FF | 0 | sign-off -13.4 ps at FF (128 endpoints) and -7.3 ps at SS, no ECO yet; -75.1 ps in the first pass | `runs/signoff-3.rst`, whole run (layout `e46234e`) |
+| cluster top setup slack, SS, `func` | as the tile | sign-off -91.2 ps (broadcaster to the spine stage of column 3) on the tile's final views with their wires, with the setup check dropped from the scan inputs in `func`; hold -57.0 ps at FF from the unbuffered `drain_ready` port (flat timing -69.2 ps at SS on the same path); hold at SS in `func` passes | `runs/signoff-3.rst` (layout `e46234e`, views `d5dcd3b`) |
 | sustained rate, `pair_cycles * lanes` | at most 65,536 | 2,048 x 32 = 65,536 | bench `+test=workload`, `signoff run --only bench` at `9c90b4f` |
 | dispatch latency | at most 6 cycles | 6 (DISPATCH 5) | top unit bench at `2702754`; 5 before the broadcaster's launch register |
 | tile cells | 56,000 locked (28,000 planned) | 166,108 synthesised (154,953 logic cells), 175,095 after the tree's and global route's repair | `runs/tile-route-4.rst` |
 | top cells | 36,000 locked (54,000 allowed in synthesis) | 43,075 synthesised | `make cluster-synth` at `97c2429` |
 | SLVT share of instances | at most 35% | 28.8% of the tile and 27.8% of the top (second-pass final netlists) | `make check-slvt-share` on the second pass |
 | static IR drop per rail, tile | 0.7% | 4.06 mV (0.65%) at SS on the workload, worst rail, second pass; 3.01 mV on VDD (0.48%) and 3.26 mV on VSS (0.52%) in the first pass | `runs/signoff-2.rst`, `runs/signoff-1.rst` |
-| static IR drop, top share at power-virus power, sign-off | 1.7% | 12.2 mV on VDD (1.93%) and 11.5 mV on VSS (1.83%) at 764 mW, each tile at 93 mW, worst at the tiles' single feed points | `runs/signoff-2.rst` (layout `e46234e`) |
+| static IR drop, top share at power-virus power, sign-off | 1.7% | 12.2 mV on VDD (1.93%) and 11.5 mV on VSS (1.83%) at 764 mW, each tile at 93 mW, worst at the tiles' single feed points | `runs/signoff-3.rst` (layout `e46234e`) |
+| DRC, routed GDS | no marker | tile 498 markers in 12 rules on 119 of 594 windows; cluster 4,042 markers in 24 rules on 1,100 of 5,500 windows, most on M4 | `runs/signoff-3.rst` (layout `e46234e`) |
 | clock insertion and skew, cluster pin to every flop and SRAM | 595 ps, 100 ps | flat at SS: 728.0 to 972.9 ps, skew 245.0 ps; tile pins at 442 to 469 ps, 286 to 424 ps inside the tiles, top registers at 882 to 973 ps. Port skew passes at both levels; clock slew at TT 104.3 ps (tile) and 114.5 ps (top) against 60 ps | `make check-clock-insertion` on the second pass, `runs/signoff-2.rst` |
 | mutants caught | 26 of 30, 14 of 20 in control | cluster 25 of 30 and 16 of 20, the five survivors change no output (proofs on their modules); tile 26 of 30 and 16 of 20 | `runs/signoff-2.rst`, Verification guide, Mutants |
 | coverage of the RTL | 90% of lines and of branches | both levels pass | `runs/signoff-2.rst` |
@@ -78,7 +80,7 @@ check, and `signoff run --early` on both levels. `.ci/run` calls it.
 | `make tile-place` | the tile from RTL through placement |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-views` | the tile's later stages: clock tree, global and detailed route, fill, GDS and abstract, and the Liberty view of each corner |
 | `make tile-eco` | hold and setup repair on the routed tile's extracted wires, and the changed nets routed again (written, not yet run, and not yet read by `tile-final`) |
-| `make tile-cts-views` | early views of the tile from its clock tree database, on which the cluster is placed and routed (the defaults of `CLUSTER_TILE_LEF`, `CLUSTER_TILE_LIB` and `CLUSTER_TILE_FAST_LIB`); sign-off times the cluster with the final views |
+| `make tile-cts-views` | early views of the tile from its clock tree database, on which the cluster is floorplanned and placed (`CLUSTER_TILE_LEF`, `CLUSTER_TILE_LIB`, `CLUSTER_TILE_FAST_LIB`); the cluster's tree, repairs and routes use the final views of `make tile-views` (`CLUSTER_FINAL_LIB`, `CLUSTER_FINAL_FAST_LIB`), as sign-off does |
 | `make cluster-place` | the cluster from RTL through placement |
 | `make cluster-cts`, `cluster-grt`, `cluster-route`, `cluster-final` | the cluster's later stages to its GDS with the eight tiles |
 | `make signoff` | both levels from RTL to GDS, both whole sign-off runs and the project's own checks |
