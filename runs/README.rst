@@ -269,15 +269,24 @@ not taken.
      - 0
      - not run
      - 550,000 die
-   * - ``cluster-cts-3``, trial on the tile's final views, 120 um trunk stages
+   * - ``cluster-cts-3``, trial on the tile's final views, 120 um trunk stages, global route
      - cluster
-     - global route (not routed)
+     - global route
      - -3.0 (estimate)
      - -3.0 (estimate)
      - 6.4 at SS, 5.5 at FF (estimate)
      - 0
      - -
      - 550,000 die, 50,457 cells
+   * - ``cluster-cts-3``, the same trial routed (first iteration), timing checks only
+     - cluster
+     - route, GDS, 25,861 router violations
+     - -81.8 (sign-off, scan_out); -68.2 inside
+     - -4,003 (sign-off)
+     - -28.2 at FF (sign-off)
+     - 0
+     - not run
+     - 550,000 die
    * - ``signoff-3``, tile, whole run (``build/signoff/tile``)
      - tile
      - sign-off, SIGNOFF OPEN

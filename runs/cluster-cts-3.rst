@@ -1,14 +1,14 @@
-Cluster placement, clock tree and global route on the tile's final views
-=========================================================================
+Cluster trial on the tile's final views, routed and timed
+==========================================================
 
 A trial of the next cluster flow, run to global route in a scratch folder
 (``make cluster-grt CLUSTER_DIR=build/cluster-exp CLUSTER_CPUS=11-14
 CLUSTER_THREADS=4``) beside the whole sign-off runs of the second pass, on
 the same synthesised netlist, floorplan and grid as the second pass
-(``runs/signoff-2.rst``). It was not routed: the cluster's detailed route
-and its whole sign-off run do not fit in memory together. Every figure is at
-SS unless named, from the stages' own lines, with placement or global-route
-parasitics, so each is an estimate.
+(``runs/signoff-2.rst``), then routed to the router's first iteration after
+the whole sign-off runs had ended (below). Every figure up to global route
+is at SS unless named, from the stages' own lines, with placement or
+global-route parasitics, so each is an estimate.
 
 What changed against the second pass:
 
@@ -91,5 +91,70 @@ the rule, and that line understates the far column.
 
 The far column's pin stays about 120 ps over the top's 310 ps share: the
 column is 958 um from the clock pin, and a stage of the fastest buffer
-takes about 50 ps for 120 um at SS. Whether the routed trial meets sign-off
-is not known until it is routed and judged.
+takes about 50 ps for 120 um at SS. 
+Routed and timed
+----------------
+
+The detailed route ran by hand with the stage's own command and
+``END_ITER=0`` (``flow/cluster/detail_route.tcl``, 11 threads on cores 4 to
+14, 18 minutes), its GDS by the ``cluster-gds`` recipe's commands. The
+route stage now reads its extraction back through a SPEF:
+
+.. code-block:: text
+
+   detail route: 25861 router violations
+   detail route: slow, worst setup -107.7 ps, worst hold 16.6 ps
+   detail route: fast, worst setup 99.8 ps, worst hold -34.6 ps
+   detail route: total negative -5412.4 ps
+
+``signoff run`` judged it with ``--only
+slack,clocks,electrical,exceptions,constrained`` (``build/signoff/cluster-exp``,
+12 jobs, 7 minutes), from a scratch copy of the cluster's configuration
+that names the trial's files; no DRC, LVS, routing or other check ran on
+it. ``clock_insertion`` ran flat on its netlist and SPEF with the tile's
+second-pass ones. Against the whole run of the second pass
+(``runs/signoff-3.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second pass, whole run
+     - trial, timing checks only
+   * - setup at SS in ``func``
+     - -91.2 ps, 319 endpoints, -7.26 ns in all
+     - -68.2 ps, 220 endpoints, -4.00 ns in all
+   * - output setup at SS (``scan_out``)
+     - -34.1 ps, 4 ports
+     - -81.8 ps, 31 ports
+   * - hold at FF / TT in ``func``
+     - -57.0 / -24.9 ps (``drain_ready``)
+     - -28.2 ps (``drain_ready``) / -4.1 ps
+   * - removal at SS in ``shift`` (``rst_n``)
+     - -132.2 ps
+     - -107.8 ps
+   * - clock slew at TT
+     - 114.5 ps at 7 pins
+     - 94.2 ps at 4 pins
+   * - pins over the 320 ps slew limit at SS, worst
+     - 389, 4.55 ns (``scan_mode``)
+     - 263, 0.68 ns
+   * - unbuffered ports
+     - 50
+     - 51
+   * - flat insertion at SS, skew
+     - 728.0 to 972.9 ps, 245.0 ps
+     - 711.3 to 874.0 ps, 162.8 ps
+   * - tile clock pins, flat
+     - 442 to 469 ps
+     - 425 to 450 ps
+   * - top registers, flat
+     - 882 to 973 ps
+     - 782 to 859 ps
+
+The trial is better on every timing figure but the chain tails into
+``scan_out``, whose setup is worse: the tiles' views with wires give their
+scan outputs more clock-to-output, and the top's scan outputs now leave
+from tile pins that the tree reaches earlier relative to the output's
+external budget. It is not signed off and has had no whole run; the
+second pass stays the signed-off layout of record.
