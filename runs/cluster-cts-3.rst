@@ -153,8 +153,6 @@ second-pass ones. Against the whole run of the second pass
      - 782 to 859 ps
 
 The trial is better on every timing figure but the chain tails into
-``scan_out``, whose setup is worse: the tiles' views with wires give their
-scan outputs more clock-to-output, and the top's scan outputs now leave
-from tile pins that the tree reaches earlier relative to the output's
-external budget. It is not signed off and has had no whole run; the
+``scan_out``, whose setup is worse; those paths have not been read yet. It
+is not signed off and has had no whole run; the
 second pass stays the signed-off layout of record.
