@@ -153,6 +153,9 @@ second-pass ones. Against the whole run of the second pass
      - 782 to 859 ps
 
 The trial is better on every timing figure but the chain tails into
-``scan_out``, whose setup is worse; those paths have not been read yet. It
-is not signed off and has had no whole run; the
+``scan_out``, whose setup is worse. The worst of those paths (read in the
+run's ``setup.rpt`` at SS) leaves ``u_tile1/scan_out[9]`` 662 ps after the
+tile's clock pin and reaches ``scan_out[25]`` through three ``BUFx3``
+repair buffers, one of them 271 ps; the capture side is timed on a top
+register tap's pad chain. The others were not read. It is not signed off and has had no whole run; the
 second pass stays the signed-off layout of record.
