@@ -156,13 +156,13 @@ cluster-grt: cluster-cts
 
 # detailed route and fill, then timing on extracted wires; END_ITER is the
 # router's last iteration, counted from 0 (empty: run to the end)
-CLUSTER_ROUTE_END_ITER ?= 0
+CLUSTER_ROUTE_END_ITER ?=
 cluster-route: cluster-grt
 	@flow/stage.sh $(CLUSTER_DIR)/7_route.hash $(CLUSTER_DIR)/6_grt.odb $(CLUSTER_SDC) $(CLUSTER_POST_PLACE) \
-	    flow/cluster/extract.tcl flow/cluster/detail_route.tcl -- \
+	    flow/cluster/extract.tcl flow/cluster/detail_route.tcl flow/tile/route_steps.tcl -- \
 	    $(CLUSTER_LATE_RUN) THREADS=$(CLUSTER_ROUTE_THREADS) IN=$(CLUSTER_DIR)/6_grt.odb OUT=$(CLUSTER_DIR)/7_route.odb \
 	    DEF=$(CLUSTER_DIR)/7_route.def DRC=$(CLUSTER_DIR)/7_route_drc.rpt REPORT=$(CLUSTER_DIR)/7_route.rpt \
-	    END_ITER=$(CLUSTER_ROUTE_END_ITER) taskset -c $(CLUSTER_ROUTE_CPUS) bash -c 'openroad -no_init -exit flow/cluster/detail_route.tcl > $(CLUSTER_DIR)/7_route.log 2>&1 \
+	    END_ITER=$(CLUSTER_ROUTE_END_ITER) ROUTE_CLIP=$(ROUTE_CLIP) taskset -c $(CLUSTER_ROUTE_CPUS) bash -c 'openroad -no_init -exit flow/cluster/detail_route.tcl > $(CLUSTER_DIR)/7_route.log 2>&1 \
 	        || { tail -20 $(CLUSTER_DIR)/7_route.log; exit 1; }; grep "^detail route" $(CLUSTER_DIR)/7_route.log'
 
 # Repair slew, setup and hold on the route's extracted wires, route the
@@ -170,10 +170,10 @@ cluster-route: cluster-grt
 # the cluster's final ones.
 cluster-eco: cluster-route
 	@flow/stage.sh $(CLUSTER_DIR)/8_eco.hash $(CLUSTER_DIR)/7_route.odb $(CLUSTER_DIR)/7_route.spef $(CLUSTER_SDC) \
-	    $(CLUSTER_POST_PLACE) flow/cluster/extract.tcl flow/cluster/eco.tcl -- \
+	    $(CLUSTER_POST_PLACE) flow/cluster/extract.tcl flow/cluster/eco.tcl flow/tile/route_steps.tcl -- \
 	    $(CLUSTER_LATE_RUN) THREADS=$(CLUSTER_ROUTE_THREADS) IN=$(CLUSTER_DIR)/7_route.odb SPEF=$(CLUSTER_DIR)/7_route.spef \
 	    OUT=$(CLUSTER_DIR)/final.odb DEF=$(CLUSTER_DIR)/final.def DRC=$(CLUSTER_DIR)/8_eco_drc.rpt \
-	    REPORT=$(CLUSTER_DIR)/8_eco.rpt END_ITER=$(CLUSTER_ROUTE_END_ITER) \
+	    REPORT=$(CLUSTER_DIR)/8_eco.rpt END_ITER=$(CLUSTER_ROUTE_END_ITER) ROUTE_CLIP=$(ROUTE_CLIP) \
 	    taskset -c $(CLUSTER_ROUTE_CPUS) bash -c 'openroad -no_init -exit flow/cluster/eco.tcl > $(CLUSTER_DIR)/8_eco.log 2>&1 \
 	        || { tail -20 $(CLUSTER_DIR)/8_eco.log; exit 1; }; grep "^eco" $(CLUSTER_DIR)/8_eco.log'
 

@@ -57,24 +57,36 @@ tile-grt: tile-cts
 ROUTE_THREADS ?= 10
 ROUTE_END_ITER ?=
 ROUTE_CLIP ?= 14
+ECO_THREADS ?= 14
 tile-route: tile-grt
 	@flow/stage.sh $(TILE_DIR)/route.hash $(TILE_DIR)/5_1_grt.odb flow/tile/detail_route.tcl flow/tile/route_steps.tcl -- \
 	    bash -c 'set -o pipefail; ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_CLIP=$(ROUTE_CLIP) \
 	        openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/tile/detail_route.tcl 2>&1 | tee $(TILE_DIR)/logs/route.log \
 	        | grep -E "^route:|DRT-0199|DRT-0267|Number of violations|Error|ERROR"'
 
-# ECO on the routed tile: slew, setup and hold on extracted wires, then the
-# changed nets routed again
-tile-eco: tile-route
+# ECO on the routed tile: slew, setup and hold on extracted wires, the new
+# cells placed and every wire taken off
+.PHONY: tile-eco-place
+tile-eco-place: tile-route
 	@flow/stage.sh $(TILE_DIR)/eco.hash $(TILE_DIR)/5_2_route.odb $(TILE_SDC) $(FLOW_COMMON) \
-	    flow/tile/extract.tcl flow/tile/eco.tcl flow/tile/eco_report.tcl flow/tile/scan_enable_timing.tcl \
-	    flow/tile/report_stage.tcl flow/tile/route_steps.tcl -- \
+	    flow/tile/extract.tcl flow/tile/eco.tcl flow/tile/scan_enable_timing.tcl -- \
 	    bash -c 'set -o pipefail; \
 	        EXTRACT_DB=$(TILE_DIR)/5_2_route.odb EXTRACT_SPEF=$(TILE_DIR)/5_2_route.spef \
 	            openroad -exit -no_splash flow/tile/extract.tcl > $(TILE_DIR)/logs/eco_extract.log 2>&1 && \
+	        openroad -exit -no_splash -threads $(ECO_THREADS) flow/tile/eco.tcl 2>&1 \
+	            | tee $(TILE_DIR)/logs/eco.log | grep -E "^(eco|constraints):|Error|ERROR"'
+
+# the tile routed again on the guides in a session of its own, extracted and
+# timed; nothing else runs beside the tile's routes in a full build, so the
+# ECO takes every core (its thread count is pinned like the others)
+tile-eco: tile-eco-place
+	@flow/stage.sh $(TILE_DIR)/eco_route.hash $(TILE_DIR)/5_3_eco_placed.odb $(TILE_SDC) $(FLOW_COMMON) \
+	    flow/tile/extract.tcl flow/tile/eco_route.tcl flow/tile/route_steps.tcl flow/tile/eco_report.tcl \
+	    flow/tile/scan_enable_timing.tcl flow/tile/report_stage.tcl -- \
+	    bash -c 'set -o pipefail; \
 	        ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_CLIP=$(ROUTE_CLIP) \
-	            openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/tile/eco.tcl 2>&1 \
-	            | tee $(TILE_DIR)/logs/eco.log | grep -E "^(eco|constraints):|DRT-0199|Number of violations|Error|ERROR" && \
+	            openroad -exit -no_splash -threads $(ECO_THREADS) flow/tile/eco_route.tcl 2>&1 \
+	            | tee $(TILE_DIR)/logs/eco_route.log | grep -E "^(eco|route):|Error|ERROR" && \
 	        EXTRACT_DB=$(TILE_DIR)/5_3_eco.odb EXTRACT_SPEF=$(TILE_DIR)/5_3_eco.spef \
 	            openroad -exit -no_splash flow/tile/extract.tcl > $(TILE_DIR)/logs/eco_extract2.log 2>&1 && \
 	        openroad -exit -no_splash -threads $(FLOW_THREADS) flow/tile/eco_report.tcl 2>&1 | tee $(TILE_DIR)/logs/eco_report.log \

@@ -10,14 +10,16 @@ source $platform/setRC.tcl
 
 # route on the global route's guides
 set_routing_layers -signal M2-M7 -clock M4-M7
-# The first full pass stops after the router's first iteration
-# (END_ITER=0), so that the cluster has a routed database at the landing;
-# the violations it leaves are listed.
+# The router's schedule runs one iteration at a time, with clips of
+# ROUTE_CLIP cells while violations are dense, as on the tile
+# (flow/tile/route_steps.tcl). END_ITER, when set, stops it after that
+# iteration (counted from 0); empty runs the whole schedule.
+source flow/tile/route_steps.tcl
 set end_iter {}
-if {[info exists ::env(END_ITER)] && $::env(END_ITER) ne ""} {
-    set end_iter [list -droute_end_iter $::env(END_ITER)]
+if {[info exists ::env(END_ITER)]} {
+    set end_iter $::env(END_ITER)
 }
-detailed_route -output_drc $::env(DRC) -verbose 1 {*}$end_iter
+route_in_steps $end_iter -output_drc $::env(DRC) -drc_report_iter_step 5 -verbose 1
 check_antennas
 write_db $::env(OUT).routed
 

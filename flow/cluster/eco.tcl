@@ -82,31 +82,28 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# take the wires off every net on a new or resized cell, and route them again
-set nets [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
-        }
+# Take the wires off every signal and clock net and route the top again on
+# the guides, the global route's own for the nets that stayed and new ones
+# for the changed nets. On the tile, rerouting only the changed nets (and
+# the nets beside them) left pins unreached and nets broken (DRT-0206),
+# because the router rips up a net without guides as well.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
     }
 }
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [dict size $nets] nets to route again"
+puts "eco: [llength $changed] cells changed, wires taken off $cleared nets"
 global_route -end_incremental -congestion_report_file [file rootname $report]_congestion.rpt
 
 # route as the route stage does, to the same last iteration
+source flow/tile/route_steps.tcl
 set end_iter {}
-if {[info exists ::env(END_ITER)] && $::env(END_ITER) ne ""} {
-    set end_iter [list -droute_end_iter $::env(END_ITER)]
+if {[info exists ::env(END_ITER)]} {
+    set end_iter $::env(END_ITER)
 }
-detailed_route -output_drc $::env(DRC) -verbose 1 {*}$end_iter
+route_in_steps $end_iter -output_drc $::env(DRC) -drc_report_iter_step 5 -verbose 1
 check_antennas
 
 # fill again, with the route stage's cells

@@ -3,7 +3,7 @@
 # Hold was repaired after the tree on placement estimates, and its repair on
 # global-route estimates did not finish. This stage extracts the routed
 # wires, repairs hold (and setup, where it fails) on them, legalises only the
-# new and resized cells, and routes the changed nets again.
+# new and resized cells, and takes every wire off for the route that follows.
 
 source flow/setup.tcl
 source flow/checks.tcl
@@ -29,6 +29,10 @@ set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# The global router follows every change from here on, so that each new or
+# changed net gets guides (the clock nets split below among them).
+global_route -start_incremental
 
 # Mend the clock nets whose sinks see a slow edge. The limit is 60 ps at TT,
 # and the flops' clock slew at SS is 5 to 15% above TT on this tree (the SRAM
@@ -79,7 +83,6 @@ dict for {net_name pins} $slow_nets {
 # Repair slew, setup and hold on the extracted wires. New nets carry only
 # their pin loads, which reads their delay low and errs towards more hold
 # buffers, not fewer.
-global_route -start_incremental
 repair_design -slew_margin 5
 if {$setup_before < 0} {
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
@@ -105,67 +108,31 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# take the wires off every net on a new or resized cell, and route them again
-set nets [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
-        }
+# Take the wires off every signal and clock net and route the tile again on
+# the guides, the global route's own for the nets that stayed and new ones
+# for the changed nets. Rerouting only the changed nets failed three ways on
+# this router: with every guide kept it assigned tracks on all 1.8 million
+# guides over the wires that stayed (71,243 violations at 60% of the first
+# iteration); with guides on the changed nets alone it left 63 pins
+# unreached; and with the 7,161 nets beside them rerouted as well it left 50
+# nets broken after its first iteration (DRT-0206), among them nets that it
+# had not been given, since a net without guides is still ripped up.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
     }
-}
-
-# Route the nets of the cells on those nets again too. With only the changed
-# nets rerouted, the router could not reach 63 of their pins past the wires
-# that stayed.
-set neighbours 0
-dict for {name net} [dict create {*}$nets] {
-    foreach iterm [$net getITerms] {
-        foreach other [[$iterm getInst] getITerms] {
-            set other_net [$other getNet]
-            if {$other_net ne "NULL" && [$other_net getSigType] ni {POWER GROUND}
-                && ![dict exists $nets [$other_net getName]]} {
-                dict set nets [$other_net getName] $other_net
-                incr neighbours
-            }
-        }
-    }
-}
-puts "eco: $neighbours nets beside them"
-dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr cleared
     }
 }
-puts "eco: [dict size $nets] nets to route again"
+puts "eco: wires taken off $cleared nets"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Keep guides only on the nets to route again. The router assigns tracks on
-# every guide in the database, over the wires that stay, and with all guides
-# kept its first iteration had 71,243 violations half way through.
-set kept 0
-foreach net [$block getNets] {
-    if {![dict exists $nets [$net getName]] && [$net getWire] ne "NULL"} {
-        $net clearGuides
-        incr kept
-    }
-}
-puts "eco: guides cleared on $kept routed nets"
-source flow/tile/route_steps.tcl
-set end_iter {}
-if {[info exists ::env(ROUTE_END_ITER)]} {
-    set end_iter $::env(ROUTE_END_ITER)
-}
-route_in_steps $end_iter -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_antennas
-if {![design_is_routed]} {
-    error "unrouted nets remain"
-}
-global_connect
-check_supplies
-
-set eco_db build/tile/5_3_eco.odb
+# The route runs in a session of its own (eco_route.tcl), which loads only
+# this database, as the route stage does.
+set eco_db build/tile/5_3_eco_placed.odb
 write_db $eco_db
 puts "eco: wrote $eco_db"
