@@ -41,6 +41,11 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Slew limit of every pin, the tile pins among them: the tile's Liberty sets
+# none on its pins, and without it the repair left a scan input's last net
+# to a far tile at 1,150 ps.
+set_max_transition 320 [current_design]
+
 # register bridge crossings
 # The bridge's payload and read data stay still while the handshake flag
 # crosses two synchroniser stages, so bounding each path between the clocks
