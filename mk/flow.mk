@@ -92,9 +92,18 @@ tile-eco: tile-eco-place
 	        openroad -exit -no_splash -threads $(FLOW_THREADS) flow/tile/eco_report.tcl 2>&1 | tee $(TILE_DIR)/logs/eco_report.log \
 	            | grep -E "^(eco|constraints):|Error|ERROR"'
 
+# the last slew and hold misses mended by threshold-voltage swaps, which
+# keep every footprint and wire
+.PHONY: tile-eco-swap
+tile-eco-swap: tile-eco
+	@flow/stage.sh $(TILE_DIR)/eco_swap.hash $(TILE_DIR)/5_3_eco.odb $(TILE_DIR)/5_3_eco.spef $(TILE_SDC) $(FLOW_COMMON) \
+	    flow/tile/eco_swap.tcl flow/tile/scan_enable_timing.tcl -- \
+	    bash -c 'set -o pipefail; $(OPENROAD_RUN) flow/tile/eco_swap.tcl 2>&1 | tee $(TILE_DIR)/logs/eco_swap.log \
+	        | grep -E "^(eco_swap|constraints):|Error|ERROR"'
+
 # filler cells, the final database, its netlist, abstract and GDS
-tile-final: tile-eco
-	@flow/stage.sh $(TILE_DIR)/final.hash $(TILE_DIR)/5_3_eco.odb $(FLOW_COMMON) flow/tile/final.tcl flow/tile/abstract.tcl \
+tile-final: tile-eco-swap
+	@flow/stage.sh $(TILE_DIR)/final.hash $(TILE_DIR)/5_4_swap.odb $(FLOW_COMMON) flow/tile/final.tcl flow/tile/abstract.tcl \
 	    flow/stream.sh -- \
 	    bash -c 'set -o pipefail; $(OPENROAD_RUN) flow/tile/final.tcl 2>&1 | tee $(TILE_DIR)/logs/final.log \
 	        | grep -E "^final:|Error|ERROR" && \
