@@ -419,3 +419,18 @@ outline, so the plan was checked again against the new figures.
        -29.8 ps hold at FF, so the timing part stays open.
      - ``runs/cluster-ports-1.rst``, ``runs/cluster-eco-1.rst`` (estimates fitted
        to the extraction, ECO stage tried up to its route); no sign-off run
+   * - T20
+     - The tile's ECO rerouted only the nets it changed, then those and the
+       nets beside them, with the other nets' guides cleared. The router
+       rips up every net in a clip in its first iteration, and could not put
+       back 50 nets whose guides were gone, none of them in the set it was
+       given (DRT-0206).
+     - high
+     - The ECO takes every signal and clock wire off after placing its new
+       cells and routes the tile again from the guides, in a session of its
+       own, with the route stage's stepped schedule. The incremental global
+       route starts before the clock nets are split, so that every new net
+       has guides, and the route stops if a net has none. The tile routed
+       with no violation in seven iterations, 67 minutes at 14 threads.
+     - ``runs/tile-eco-1.rst``; DRC and LVS pass in the tile's whole run
+       on the ECO's database (``runs/signoff-5.rst``)

@@ -386,3 +386,21 @@ not taken.
      - 0
      - passes
      - 56,642 die, 24,477 cell area
+   * - ``tile-eco-1``, ECO with the tile routed again in full from the guides, 14 threads
+     - tile
+     - route, 0 router violations in 7 iterations, peak 33.5 GB
+     - 8.7 (ECO's extraction)
+     - 0
+     - -14.9 at FF (ECO's extraction, one endpoint)
+     - 0
+     - in the tile's whole run
+     - 56,642 die, 176,095 cells
+   * - ``signoff-5``, tile whole run on the make chain's final database, ECO included
+     - tile
+     - sign-off, 25 checks pass; hold at one endpoint and slew at 20 pins open
+     - 2.7
+     - -
+     - -9.6 at FF
+     - 0
+     - passes
+     - 56,642 die, 24,552 cell area
