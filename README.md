@@ -105,7 +105,8 @@ check, and `signoff run --early` on both levels. `.ci/run` calls it.
 | `make model` | the two Murphi models of the protocols |
 | `make tile-place` | the tile from RTL through placement |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-views` | the tile's later stages: clock tree, global and detailed route, fill, GDS and abstract, and the Liberty view of each corner |
-| `make tile-eco-place`, `tile-eco` | slow clock nets, slew, setup and hold repaired on the routed tile's extracted wires, the new cells placed and every wire taken off; then the tile routed again from the guides, extracted and timed; `tile-final` reads its database |
+| `make tile-eco-place`, `tile-eco` | slow clock nets, slew, setup and hold repaired on the routed tile's extracted wires, the new cells placed and every wire taken off; then the tile routed again from the guides, extracted and timed |
+| `make tile-eco-swap` | the last slew and hold misses mended on the routed tile by threshold-voltage swaps, which keep every footprint and wire; `tile-final` reads its database |
 | `make tile-cts-views` | early views of the tile from its clock tree database, for trials of the top before the tile is routed; the cluster's flow itself uses the final abstract and views of `make tile-final` and `make tile-views` |
 | `make cluster-place` | the cluster from RTL through placement |
 | `make cluster-cts`, `cluster-grt`, `cluster-route`, `cluster-final` | the cluster's later stages to its GDS with the eight tiles |
