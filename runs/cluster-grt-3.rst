@@ -71,9 +71,49 @@ Detailed route
 
 ``make cluster-route`` then started at 02:40 on CPUs 8 to 14, 7 threads,
 with the stepped schedule of the tile (``flow/tile/route_steps.tcl``) and
-the whole schedule instead of the first iteration only. Its first
-iteration took 30 minutes at a 17.0 GB peak and left 19,587 violations,
-against 30,345 after the first iteration of the ports trial with the
-router's own clips. It ran beside the tile's whole run and had not ended
-when the session's work landed; its progress at that point is the last
-entry below.
+the whole schedule instead of the first iteration only. It ran beside the
+tile's whole run and the swap stage, and was stopped at the landing during
+its seventh iteration, so the top has no routed database yet. The
+violations fall steadily:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - clip (cells)
+     - rip-up
+     - violations after it
+     - wall time
+   * - 0
+     - 14
+     - all
+     - 19,587
+     - 30 min
+   * - 1
+     - 14
+     - all
+     - 5,840
+     - 32 min
+   * - 2
+     - 14
+     - all
+     - 4,718
+     - 20 min
+   * - 3
+     - 14
+     - violations
+     - 471
+     - 15 min
+   * - 4
+     - 7
+     - violations
+     - 225
+     - 5 min
+   * - 5
+     - 7
+     - violations
+     - 159
+     - about 3 min
+
+The peak was 18.0 GB. The first iteration of the ports trial, with the
+router's own 7-cell clips, had left 30,345 violations.
