@@ -404,3 +404,12 @@ not taken.
      - 0
      - passes
      - 56,642 die, 24,552 cell area
+   * - ``cluster-grt-3``, the top on the tile's final views with a slew limit on every pin; route stopped at landing
+     - cluster
+     - global route; detailed route to its sixth iteration, 159 router violations
+     - -3.3 (estimate, a scan input into a tile)
+     - -3.3 (estimate)
+     - 17.3 at SS, 5.0 at FF (estimate)
+     - 0
+     - -
+     - 550,000 die, 51,590 cells
