@@ -52,25 +52,57 @@ set upsize {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f
     BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
     ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
 set split 0
+# Each moved clock pin's wire delay on its old net, at FF: a new net carries
+# no parasitics in this session, so the repair below would read the pin as
+# clocked that much earlier than it will be once routed.
+set clock_deficit [dict create]
 dict for {net_name pins} $slow_nets {
     set net [sta::sta_to_db_net [get_nets $net_name]]
     set loads [get_pins -of_objects [get_nets $net_name] -filter "direction==input"]
     set tree_loads [llength [lsearch -all -inline -not [lmap pin $loads {get_property $pin is_register_clock}] 1]]
     set driver [[$net getFirstOutput] getInst]
     if {$tree_loads > 0} {
-        set x 0
-        set y 0
+        # One buffer for each group of slow sinks within 20 um of the
+        # group's first sink, placed at the group's centre. The first ECO
+        # put one buffer at the centre of sinks up to 96 um apart, where
+        # both its wires were long and its input edge slow.
+        set driver_arrival [get_property [get_pins -of_objects [get_nets $net_name] -filter "direction==output"] \
+            arrival_min_rise]
+        set groups {}
         foreach pin $pins {
             set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set wire [expr {[get_property $pin arrival_min_rise] - $driver_arrival}]
+            if {![string is double -strict $wire] || $wire < 0.0 || $wire > 200.0} {
+                error "eco: no clock wire delay read at [get_full_name $pin] ($wire)"
+            }
+            dict set clock_deficit [get_full_name $pin] $wire
+            set grouped 0
+            for {set i 0} {$i < [llength $groups]} {incr i} {
+                lassign [lindex $groups $i] x0 y0 members
+                if {abs($x - $x0) + abs($y - $y0) <= 20.0} {
+                    lappend members [list $pin $x $y]
+                    lset groups $i [list $x0 $y0 $members]
+                    set grouped 1
+                    break
+                }
+            }
+            if {!$grouped} {
+                lappend groups [list $x $y [list [list $pin $x $y]]]
+            }
         }
-        set location [list [ord::dbu_to_microns [expr {$x / [llength $pins]}]] \
-            [ord::dbu_to_microns [expr {$y / [llength $pins]}]]]
-        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net [get_nets $net_name] -load_pins $pins -location $location \
-            -buffer_name clock_split_$split -net_name clock_split_net_$split
-        incr split
-        puts "eco: clock net $net_name, [llength $pins] of [llength $loads] loads moved behind clock_split_[expr {$split - 1}]"
+        foreach group $groups {
+            set members [lindex $group 2]
+            set group_pins [lmap member $members {lindex $member 0}]
+            set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+            insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net [get_nets $net_name] -load_pins $group_pins \
+                -location [list $x $y] -buffer_name clock_split_$split -net_name clock_split_net_$split
+            puts [format "eco: clock net %s, %d of %d loads moved behind clock_split_%d at (%.1f, %.1f)" \
+                $net_name [llength $group_pins] [llength $loads] $split $x $y]
+            incr split
+        }
     } elseif {[dict exists $upsize [[$driver getMaster] getName]]} {
         set stronger [dict get $upsize [[$driver getMaster] getName]]
         puts "eco: clock net $net_name, driver [$driver getName] from [[$driver getMaster] getName] to $stronger"
@@ -80,14 +112,51 @@ dict for {net_name pins} $slow_nets {
     }
 }
 
-# Repair slew, setup and hold on the extracted wires. New nets carry only
-# their pin loads, which reads their delay low and errs towards more hold
-# buffers, not fewer.
+# Repair slew, setup and hold on the extracted wires. New data nets carry
+# only their pin loads, which reads their delay low and errs towards more
+# hold buffers, not fewer; on new clock nets it errs the other way.
 repair_design -slew_margin 5
 if {$setup_before < 0} {
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 }
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+
+# A register behind a split clock buffer is clocked later than this session
+# reads: by the wire its clock pin had on the old net, and by the buffer's
+# slow input edge at the end of that wire (20.0 ps for a BUFx6f at a 94.7 ps
+# edge at FF after the first ECO's route, against about 11 ps here). The
+# wire read from the pins' arrivals came out 3.7 ps under the path report's
+# at reset_n (22.8 against 26.5 ps), so the allowance on top of the wire is
+# 20 ps. The first ECO missed hold by 9.6 ps at sign-off behind such a
+# buffer (rst_n to reset_n). Each data input of these registers gets delay
+# buffers until its hold slack covers the margin and that lateness, while
+# its setup slack keeps 40 ps.
+set padded 0
+dict for {clock_pin wire} $clock_deficit {
+    set register [get_cells -of_objects [get_pins $clock_pin]]
+    set box [[sta::sta_to_db_inst $register] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    set need [expr {10.0 + $wire + 20.0}]
+    foreach pin [get_pins -of_objects $register -filter "direction==input"] {
+        if {[get_property $pin is_register_clock]} {
+            continue
+        }
+        set before [get_property $pin slack_min]
+        if {![string is double -strict $before] || $before > 1e6} {
+            continue
+        }
+        set added 0
+        while {[get_property $pin slack_min] < $need && [get_property $pin slack_max] > 40.0 && $added < 8} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+                -location $location -buffer_name clock_split_hold_$padded -net_name clock_split_hold_net_$padded
+            incr padded
+            incr added
+        }
+        puts [format "eco: %s hold %.1f to %.1f ps against %.1f ps (clock wire %.1f ps), setup %.1f ps, %d buffers" \
+            [get_full_name $pin] $before [get_property $pin slack_min] $need $wire [get_property $pin slack_max] $added]
+    }
+}
+puts "eco: $padded delay buffers behind split clock buffers"
 
 # find the new and resized cells, and hold every other cell in place
 set changed {}

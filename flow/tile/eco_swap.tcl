@@ -3,7 +3,8 @@
 # The kit's three threshold flavours of a cell share its footprint, pins and
 # metal (their abstracts differ only in the implant layers), so a swap needs
 # no reroute. The drivers of pins over the slew limit less a margin take the
-# fastest flavour, and cells on a path that misses hold take a slower one
+# fastest flavour, cells on a path short of setup take it too where their
+# hold slack allows, and cells on a path that misses hold take a slower one
 # where their setup slack allows.
 
 source flow/setup.tcl
@@ -71,6 +72,55 @@ foreach pin_name [slew_violators 300] {
     }
 }
 puts "eco_swap: $swapped drivers to the fastest flavour for slew"
+
+# Setup: sign-off read setup 6.0 ps worse than the flow's timing on the first
+# ECO's database (+2.7 against +8.7 ps), so along each path under 8 ps at SS,
+# from the endpoint back, a cell takes the fastest flavour while the hold
+# slack at its output exceeds 15 ps and the path still misses.
+set setup_swaps 0
+set endpoints {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 8] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+proc setup_slack {name} {
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+        set object [get_ports $name]
+    }
+    return [get_property $object slack_max]
+}
+foreach endpoint $endpoints {
+    set pins {}
+    foreach path [find_timing_paths -path_delay max -corner slow -to $endpoint] {
+        foreach point [get_property $path points] {
+            lappend pins [get_full_name [get_property $point pin]]
+        }
+    }
+    foreach pin_name [lreverse $pins] {
+        if {[setup_slack $endpoint] >= 8.0} {
+            break
+        }
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq "" || [get_property $pin direction] ne "output" || [get_property $pin is_clock]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [[$inst getMaster] getName]
+        if {![regexp {_(R|L)$} $master]} {
+            continue
+        }
+        if {[get_property $pin slack_min] < 15.0} {
+            continue
+        }
+        set fast [flavour $master SL]
+        if {$fast ne ""} {
+            $inst swapMaster [$db findMaster $fast]
+            incr setup_swaps
+        }
+    }
+    puts [format "eco_swap: setup at %s %.1f ps" $endpoint [setup_slack $endpoint]]
+}
+puts "eco_swap: $setup_swaps cells to the fastest flavour for setup"
 
 # Hold: along each path under 3 ps at FF, from the endpoint back, a cell
 # takes the next slower flavour while its own setup slack at SS exceeds
