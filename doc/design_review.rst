@@ -434,3 +434,19 @@ outline, so the plan was checked again against the new figures.
        with no violation in seven iterations, 67 minutes at 14 threads.
      - ``runs/tile-eco-1.rst``; DRC and LVS pass in the tile's whole run
        on the ECO's database (``runs/signoff-5.rst``)
+   * - T21
+     - The tile's ECO gave one buffer to the slow register clock pins of a
+       tree node, placed at their centre, with the pins up to 96 um apart.
+       Its hold repair read the new clock nets with no wire: the moved pins'
+       old wire (26.5 ps at FF) and the buffer's slow input edge were not
+       seen. Once routed, the ``reset_n`` flop was clocked 51 ps later than
+       the repair had read, and hold missed by 9.6 ps at sign-off.
+     - medium
+     - The ECO groups the slow pins within 20 um and gives each group its
+       own buffer. Before the split it reads each moved pin's wire delay.
+       After the hold repair, it adds delay cells to the registers' data
+       inputs until their hold slack covers the margin, that wire and
+       20 ps. The swap stage also takes cells on paths under 8 ps of setup
+       to the fastest flavour.
+     - ``runs/tile-eco-2.rst``; the tile's whole run on that database
+       (``runs/signoff-6.rst``)

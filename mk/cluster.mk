@@ -3,10 +3,12 @@
 CLUSTER_DIR := build/cluster
 CLUSTER_CPUS ?= 8-11
 CLUSTER_THREADS ?= 4
-# The detailed route is the longest stage and runs beside the tile's views,
-# so it has cores of its own; its thread count is pinned like the others.
-CLUSTER_ROUTE_CPUS ?= 8-14
-CLUSTER_ROUTE_THREADS ?= 7
+# The detailed route and the ECO's route are the longest stages. They start
+# once the tile's final views exist, and nothing else of the build runs
+# beside them, so they take every core; the thread count is pinned like the
+# others. (At 7 threads the top's route held 18.0 GB.)
+CLUSTER_ROUTE_CPUS ?= 0-14
+CLUSTER_ROUTE_THREADS ?= 14
 CLUSTER_RUN = env THREADS=$(CLUSTER_THREADS) TILE_LIB=$(CLUSTER_TILE_LIB) TILE_FAST_LIB=$(CLUSTER_TILE_FAST_LIB) \
     TILE_LEF=$(CLUSTER_TILE_LEF) SDC=$(CLUSTER_SDC)
 

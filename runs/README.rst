@@ -404,6 +404,24 @@ not taken.
      - 0
      - passes
      - 56,642 die, 24,552 cell area
+   * - ``tile-eco-2``, ECO with clock splits by sink group and a hold allowance behind them, then swaps for slew, setup and hold
+     - tile
+     - route, 0 router violations in 8 iterations, 72 min at 14 threads
+     - 8.8 (ECO's extraction, after swaps)
+     - 0
+     - 3.1 at FF (ECO's extraction, after swaps)
+     - 0
+     - in the tile's whole run
+     - 56,642 die, 176,130 cells
+   * - ``signoff-6``, tile whole run on the second ECO's final database
+     - tile
+     - sign-off, SIGNOFF PASS, 28 checks pass
+     - 4.2
+     - 0
+     - 3.1 at FF
+     - 0
+     - passes
+     - 56,642 die, 24,555 cell area
    * - ``cluster-grt-3``, the top on the tile's final views with a slew limit on every pin; route stopped at landing
      - cluster
      - global route; detailed route to its sixth iteration, 159 router violations

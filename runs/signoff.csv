@@ -19,15 +19,15 @@ cluster,wire_length_um,1.06554e+06
 tile,bench_cycles,18979
 tile,bench_lanes,32
 tile,bench_pair_cycles,2048
-tile,cell_area_um2,24551.7
+tile,cell_area_um2,24554.5
 tile,core_area_um2,55614.4
 tile,die_area_um2,56642.3
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,-0.009587
+tile,hold_slack_ns,0.003131
 tile,period_ns,1.06667
-tile,power_mw,86.4951
-tile,setup_slack_ns,0.002714
+tile,power_mw,86.5108
+tile,setup_slack_ns,0.004221
 tile,synth_cells,166100
 tile,timed_endpoints,96150
-tile,wire_length_um,1.20016e+06
+tile,wire_length_um,1.20013e+06

@@ -11,29 +11,28 @@ horizontal spine (`abt_cluster`), in ASAP7 at 937.5 MHz.
 
 ![Routed cluster with its eight tiles, second pass, M2 to M7](runs/cluster-route-3.png)
 
-The design is **not signed off**. The tile's make chain now runs from RTL
-to its final database, ECO included. Its whole `signoff run` on that
-database passes 25 checks, among them routing, DRC, LVS, IR (0.647%),
-clocks (clock-pin slew 47.9 ps at TT) and setup (+2.7 ps at SS), and
-leaves two items open: hold at one endpoint (-9.6 ps at FF, `rst_n` to
-the flop `reset_n`, behind a clock buffer that the ECO added) and 20 pins
-over the slew limit (worst 360.3 ps at SS) (`runs/signoff-5.rst`). A new
-stage of threshold-voltage swaps clears the 20 pins on the flow's own
-timing and has not been through sign-off yet (`runs/tile-eco-1.rst`). The
-cluster is still at the second pass's layouts of flow `e46234e`, routed to
-the end of the router's first iteration, where its whole run ended in
-SIGNOFF OPEN (`runs/signoff-3.rst`); its new flow has reached global route
-on the tile's final views. Every miss is listed in `signoff/pending`. The
-RTL is frozen at `ec25f85` (`doc/plan.rst`, RTL freeze).
+The tile is signed off: its whole `signoff run` on the make chain's final
+database says **SIGNOFF PASS** (28 checks pass, none open), with setup
++4.2 ps at SS, hold +3.1 ps at FF, no pin over the slew limit, clock-pin
+slew 48.0 ps at TT, IR 0.644%, and DRC, LVS and routing clean
+(`runs/signoff-6.rst`, commit `1044f4f`). The cluster, and so the design
+as a whole, is **not signed off**. The cluster is still at the second
+pass's layouts of flow `e46234e`, routed to the end of the router's first
+iteration, where its whole run ended in SIGNOFF OPEN (`runs/signoff-3.rst`).
+Its new flow reaches global route on the tile's signed-off views, and its
+route has not yet converged. Every miss is listed in `signoff/pending`.
+The RTL is frozen at `ec25f85` (`doc/plan.rst`, RTL freeze).
 
 The tile's route had stopped after the router's first iteration, because
 the router held about 45 GB on this 47 GB machine. The route stage now runs
 the router's own schedule one iteration at a time with larger clips while
 violations are dense, at a 31.4 GB peak (`runs/tile-route-6.rst`), and the
 ECO routes the whole tile again from the guides, because rerouting only
-some nets left others broken (`runs/tile-eco-1.rst`). The remaining misses
-come from the ECO's clock split, the clock insertion over the far tile
-column, and, at the top, ports, reset and broadcast timing. The flow has
+some nets left others broken (`runs/tile-eco-1.rst`). The ECO's clock
+splits now serve nearby sinks only, and hold behind them allows for the
+wire that the repair cannot see (`runs/tile-eco-2.rst`). The remaining
+misses come from the clock insertion over the far tile column, and, at the
+top, ports, reset and broadcast timing. The flow has
 changed at both levels, each change judged at a stage short of a whole run
 of the cluster:
 
@@ -48,6 +47,7 @@ the row stays in `signoff/pending`.
 |---|---|---|
 | the tile routed one router iteration at a time, with 14-cell clips while violations are dense | whole run of the route stage's database: routing, DRC, LVS and setup pass | `runs/tile-route-6.rst`, `runs/signoff-4.rst` |
 | the ECO takes every wire off after its repair and routes the tile again from the guides | routed with no violation in 67 minutes; whole run of the make chain's final database: 25 checks pass, hold at one endpoint and 20 slew pins open | `runs/tile-eco-1.rst`, `runs/signoff-5.rst` |
+| the ECO's clock splits by sink group, with a hold allowance behind each for the unseen wire; setup swaps in the swap stage | whole run of the make chain's final database: SIGNOFF PASS, hold +3.1 ps at FF, setup +4.2 ps at SS | `runs/tile-eco-2.rst`, `runs/signoff-6.rst` |
 | threshold-voltage swaps on the routed tile for the last slew and hold misses | flow's timing on the ECO's extraction: slew pins 20 to 0, hold -14.9 to -13.0 ps | `runs/tile-eco-1.rst` |
 | a 320 ps slew limit on every pin of the top, tile pins included | global route on the tile's final views: setup -3.3 ps estimated, from -122.8 ps (a scan input into a tile at 1,150 ps) | `runs/cluster-grt-3.rst` |
 | the top's global route estimated with wire values fitted to its extraction, and an ECO stage on the routed top | global route on the second-pass tile views; ECO up to its route on the ports trial (broadcast -66.7 to +10.2 ps, hold at FF -29.8 to +10.0 ps) | `runs/cluster-eco-1.rst` |
@@ -59,8 +59,8 @@ the row stays in `signoff/pending`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile setup slack, SS, `func` | -53 ps at placement, 0 at sign-off | +2.7 ps at SS, passes at every corner in both modes; +6.8 ps on the route without the ECO, -5.5 ps on the second pass | `runs/signoff-5.rst`, whole run of the make chain at `1799252` |
-| tile hold slack, FF | 0 | -9.6 ps at FF on one endpoint (`rst_n` to `reset_n`); +21.1 ps at SS, +8.1 ps at TT; -16.0 ps (117 endpoints) before the ECO | `runs/signoff-5.rst`, whole run of the make chain at `1799252` |
+| tile setup slack, SS, `func` | -53 ps at placement, 0 at sign-off | +4.2 ps at SS, passes at every corner in both modes; +2.7 ps after the first ECO, -5.5 ps on the second pass | `runs/signoff-6.rst`, whole run of the make chain at `1044f4f` (database of `dfb9823`) |
+| tile hold slack, FF | 0 | +3.1 ps at FF, +10.4 ps at TT, +21.0 ps at SS; -9.6 ps after the first ECO, -16.0 ps (117 endpoints) before any ECO | `runs/signoff-6.rst`, whole run of the make chain at `1044f4f` |
 | cluster top setup slack, SS, `func` | as the tile | sign-off -91.2 ps (broadcaster to the spine stage of column 3) on the tile's final views with their wires, with the setup check dropped from the scan inputs in `func`; hold -57.0 ps at FF from the unbuffered `drain_ready` port (flat timing -69.2 ps at SS on the same path); hold at SS in `func` passes | `runs/signoff-3.rst` (layout `e46234e`, views `d5dcd3b`) |
 | die area | tile at most 56,700 um2, cluster at most 550,000 um2 | tile 260.928 x 217.080 um (56,642 um2), cluster 1,100 x 500 um (550,000 um2) | floorplan logs of the second pass (`make tile-floorplan`, `make cluster-floorplan`) |
 | sustained rate, `pair_cycles * lanes` | at most 65,536 | 2,048 x 32 = 65,536 | bench `+test=workload`, `signoff run --only bench` at `9c90b4f` |
@@ -68,10 +68,10 @@ the row stays in `signoff/pending`.
 | tile cells | 332,000 locked (twice the 166,000 of the first synthesis) | 166,108 synthesised (154,953 logic cells), 175,095 after the tree's and global route's repair; the whole run on the route to convergence passes the size check | `runs/tile-route-4.rst`, `runs/signoff-4.rst` |
 | top cells | 36,000 locked (54,000 allowed in synthesis) | 43,075 synthesised | `make cluster-synth` at `97c2429` |
 | SLVT share of instances | at most 35% | 28.8% of the tile and 27.8% of the top (second-pass final netlists) | `make check-slvt-share` on the second pass |
-| static IR drop per rail, tile | 0.7% | 4.08 mV (0.647%) at SS on the workload, worst rail, with the ECO; 3.01 mV on VDD (0.48%) and 3.26 mV on VSS (0.52%) in the first pass | `runs/signoff-5.rst`, `runs/signoff-1.rst` |
+| static IR drop per rail, tile | 0.7% | 4.06 mV (0.644%) on VDD and 3.17 mV (0.503%) on VSS at SS, the `ir` check's own load (86.5 mW); 3.01 mV on VDD (0.48%) and 3.26 mV on VSS (0.52%) in the first pass | `runs/signoff-6.rst`, `runs/signoff-1.rst` |
 | static IR drop, top share at power-virus power, sign-off | 1.7% | 12.2 mV on VDD (1.93%) and 11.5 mV on VSS (1.83%) at 764 mW, each tile at 93 mW, worst at the tiles' single feed points | `runs/signoff-3.rst` (layout `e46234e`) |
-| DRC and LVS, routed GDS | no marker, no short | tile passes both, with the ECO; cluster 4,042 DRC markers in 24 rules on 1,100 of 5,500 windows and 1,320 shorts on the second pass | tile `runs/signoff-5.rst`; cluster `runs/signoff-3.rst` (layout `e46234e`) |
-| clock insertion and skew, cluster pin to every flop and SRAM | 595 ps, 100 ps | flat at SS: 728.0 to 972.9 ps, skew 245.0 ps; tile pins at 442 to 469 ps, 286 to 424 ps inside the tiles, top registers at 882 to 973 ps. Port skew passes at both levels; clock slew at TT 47.9 ps in the tile (passes, `runs/signoff-5.rst`) and 114.5 ps at the top against 60 ps | `make check-clock-insertion` on the second pass, `runs/signoff-2.rst` |
+| DRC and LVS, routed GDS | no marker, no short | tile passes both, with the second ECO; cluster 4,042 DRC markers in 24 rules on 1,100 of 5,500 windows and 1,320 shorts on the second pass | tile `runs/signoff-6.rst`; cluster `runs/signoff-3.rst` (layout `e46234e`) |
+| clock insertion and skew, cluster pin to every flop and SRAM | 595 ps, 100 ps | flat at SS: 728.0 to 972.9 ps, skew 245.0 ps; tile pins at 442 to 469 ps, 286 to 424 ps inside the tiles, top registers at 882 to 973 ps. Port skew passes at both levels; clock slew at TT 48.0 ps in the tile (passes, `runs/signoff-6.rst`) and 114.5 ps at the top against 60 ps | `make check-clock-insertion` on the second pass, `runs/signoff-2.rst` |
 | mutants caught | 26 of 30, 14 of 20 in control | cluster 25 of 30 and 16 of 20, the five survivors change no output (proofs on their modules); tile 26 of 30 and 16 of 20 | `runs/signoff-2.rst`, Verification guide, Mutants |
 | coverage of the RTL | 90% of lines and of branches | both levels pass | `runs/signoff-2.rst` |
 | scan chains flushed, final netlists | every chain | tile 16 of 16 (1,461 to 1,462 flops, chained by clock branch); cluster 136 of 136 (top 8 of 1,068 to 1,069) | `make check-scan-tile`, `make check-scan-cluster` on the second pass |
@@ -80,7 +80,9 @@ the row stays in `signoff/pending`.
 The power-virus IR maps of the first grid, kept as the views from before
 any grid change: `runs/tile-ir-vdd-before.png`, `runs/tile-ir-vss-before.png`
 `runs/cluster-ir-vdd-before.png` and `runs/cluster-ir-vss-before.png`
-(`make ir-maps`).
+(`make ir-maps`). The tile's maps from its signed-off run, drawn by the same
+script: `runs/tile-ir-vdd-after.png` and `runs/tile-ir-vss-after.png`
+(`runs/signoff-6.rst`). The cluster's are to come from its whole run.
 
 The open items, each with its figure and reason, are listed in
 `signoff/pending`.
@@ -106,7 +108,7 @@ check, and `signoff run --early` on both levels. `.ci/run` calls it.
 | `make tile-place` | the tile from RTL through placement |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-views` | the tile's later stages: clock tree, global and detailed route, fill, GDS and abstract, and the Liberty view of each corner |
 | `make tile-eco-place`, `tile-eco` | slow clock nets, slew, setup and hold repaired on the routed tile's extracted wires, the new cells placed and every wire taken off; then the tile routed again from the guides, extracted and timed |
-| `make tile-eco-swap` | the last slew and hold misses mended on the routed tile by threshold-voltage swaps, which keep every footprint and wire; `tile-final` reads its database |
+| `make tile-eco-swap` | the last slew, setup and hold misses mended on the routed tile by threshold-voltage swaps, which keep every footprint and wire; `tile-final` reads its database |
 | `make tile-cts-views` | early views of the tile from its clock tree database, for trials of the top before the tile is routed; the cluster's flow itself uses the final abstract and views of `make tile-final` and `make tile-views` |
 | `make cluster-place` | the cluster from RTL through placement |
 | `make cluster-cts`, `cluster-grt`, `cluster-route`, `cluster-final` | the cluster's later stages to its GDS with the eight tiles |
