@@ -38,7 +38,7 @@ of the cluster:
 
 One item is open for a reason in the tool: sign-off's `mutants` check
 cannot decide the cluster's five surviving mutants, at its patience of 4 or
-with signoff 1.6d at the configuration's own, because its equivalence proof
+with signoff 1.6d at the configuration's own (tried twice), because its equivalence proof
 gives up at this size. The project's own k-induction proofs on the
 survivors' modules stand in for it (`doc/verification.rst`, Mutants), and
 the row stays in `signoff/pending`.
