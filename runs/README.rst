@@ -422,6 +422,15 @@ not taken.
      - 0
      - passes
      - 56,642 die, 24,555 cell area
+   * - ``cluster-route-4``, the top on the tile's signed-off views, route at 14 threads; stopped in iteration 21
+     - cluster
+     - global route; detailed route to iteration 20, 478 router violations, 464 of them in the west edge's pin field
+     - -87.9 (estimate, a scan input into a tile, untimed in ``func``)
+     - -
+     - 5.3 at SS, 5.2 at FF (estimate)
+     - 0
+     - -
+     - 51,577 cells
    * - ``cluster-grt-3``, the top on the tile's final views with a slew limit on every pin; route stopped at landing
      - cluster
      - global route; detailed route to its sixth iteration, 159 router violations

@@ -19,8 +19,9 @@ slew 48.0 ps at TT, IR 0.644%, and DRC, LVS and routing clean
 as a whole, is **not signed off**. The cluster is still at the second
 pass's layouts of flow `e46234e`, routed to the end of the router's first
 iteration, where its whole run ended in SIGNOFF OPEN (`runs/signoff-3.rst`).
-Its new flow reaches global route on the tile's signed-off views, and its
-route has not yet converged. Every miss is listed in `signoff/pending`.
+Its new flow reaches global route on the tile's signed-off views. Its
+route was stopped at 478 violations, 464 of them in the pin field at the
+west end of the spine (`runs/cluster-route-4.rst`). Every miss is listed in `signoff/pending`.
 The RTL is frozen at `ec25f85` (`doc/plan.rst`, RTL freeze).
 
 The tile's route had stopped after the router's first iteration, because
