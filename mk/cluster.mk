@@ -156,9 +156,13 @@ cluster-grt: cluster-cts
 	    taskset -c $(CLUSTER_CPUS) bash -c 'openroad -no_init -exit flow/cluster/global_route.tcl > $(CLUSTER_DIR)/6_grt.log 2>&1 \
 	        || { tail -20 $(CLUSTER_DIR)/6_grt.log; exit 1; }; grep "^global route\|^Total" $(CLUSTER_DIR)/6_grt.log'
 
-# detailed route and fill, then timing on extracted wires; END_ITER is the
-# router's last iteration, counted from 0 (empty: run to the end)
-CLUSTER_ROUTE_END_ITER ?=
+# Detailed route and fill, then timing on extracted wires. END_ITER is the
+# router's last iteration, counted from 0 (empty: run to the end). The route
+# stage stops after iteration 2, when every net has its wires and only local
+# violations are left, because its extraction only feeds the ECO's repair,
+# and the ECO takes the wires off and routes the whole top again to the end.
+CLUSTER_ROUTE_END_ITER ?= 2
+CLUSTER_ECO_END_ITER ?=
 cluster-route: cluster-grt
 	@flow/stage.sh $(CLUSTER_DIR)/7_route.hash $(CLUSTER_DIR)/6_grt.odb $(CLUSTER_SDC) $(CLUSTER_POST_PLACE) \
 	    flow/cluster/extract.tcl flow/cluster/detail_route.tcl flow/tile/route_steps.tcl -- \
@@ -175,7 +179,7 @@ cluster-eco: cluster-route
 	    $(CLUSTER_POST_PLACE) flow/cluster/extract.tcl flow/cluster/eco.tcl flow/tile/route_steps.tcl -- \
 	    $(CLUSTER_LATE_RUN) THREADS=$(CLUSTER_ROUTE_THREADS) IN=$(CLUSTER_DIR)/7_route.odb SPEF=$(CLUSTER_DIR)/7_route.spef \
 	    OUT=$(CLUSTER_DIR)/final.odb DEF=$(CLUSTER_DIR)/final.def DRC=$(CLUSTER_DIR)/8_eco_drc.rpt \
-	    REPORT=$(CLUSTER_DIR)/8_eco.rpt END_ITER=$(CLUSTER_ROUTE_END_ITER) ROUTE_CLIP=$(ROUTE_CLIP) \
+	    REPORT=$(CLUSTER_DIR)/8_eco.rpt END_ITER=$(CLUSTER_ECO_END_ITER) ROUTE_CLIP=$(ROUTE_CLIP) \
 	    taskset -c $(CLUSTER_ROUTE_CPUS) bash -c 'openroad -no_init -exit flow/cluster/eco.tcl > $(CLUSTER_DIR)/8_eco.log 2>&1 \
 	        || { tail -20 $(CLUSTER_DIR)/8_eco.log; exit 1; }; grep "^eco" $(CLUSTER_DIR)/8_eco.log'
 

@@ -31,13 +31,6 @@ proc span {low high} {
     return [format "%.3f-%.3f" [expr {$low + $::margin}] [expr {$high - $::margin}]]
 }
 
-# mask and operand streams and the core reset at the west end of the spine
-set west_pins [get_ports {rst_n mask_* opnd_*}]
-set_io_pin_constraint -pin_names $west_pins -region "left:[span $spine_low $spine_high]"
-
-# drain at the east end
-set_io_pin_constraint -pin_names [get_ports drain_*] -region "right:[span $spine_low $spine_high]"
-
 # register port down the middle north channel
 set_io_pin_constraint -pin_names [get_ports reg_*] -region "top:[span $right(1) $left(2)]"
 
@@ -68,6 +61,49 @@ set_io_pin_constraint -pin_names $last_channel -region "bottom:[span $right(6) $
 # trunk, before the other pins are spread.
 set clock_y [expr {round(($spine_low + $spine_high) / 2 / 0.064) * 0.064 + 0.016}]
 place_pin -pin_name clk -layer M6 -location "0.2 $clock_y" -pin_size {0.4 0.032} -force_to_die_boundary
+
+# Spread the stream ports along their edge, half of them below the clock
+# and half above, alternating M4 and M6, nearest the spine first. Packed
+# into the spine's own 38.5 um, the 328 west pins and their buffers held
+# nearly every violation left by the top's detailed route.
+proc spread_pins {names x centre reach} {
+    set half [expr {([llength $names] + 1) / 2}]
+    set step [expr {($reach - 2.0) / $half}]
+    set index 0
+    foreach name $names {
+        set offset [expr {2.0 + ($index / 2 + 0.5) * $step}]
+        set y [expr {$index % 2 == 0 ? $centre - $offset : $centre + $offset}]
+        if {($index / 2) % 2 == 0} {
+            set y [expr {round(($y - 0.012) / 0.048) * 0.048 + 0.012}]
+            place_pin -pin_name $name -layer M4 -location "$x $y" -pin_size {0.084 0.024} -force_to_die_boundary
+        } else {
+            set y [expr {round(($y - 0.016) / 0.064) * 0.064 + 0.016}]
+            place_pin -pin_name $name -layer M6 -location "$x $y" -pin_size {0.07 0.032} -force_to_die_boundary
+        }
+        incr index
+    }
+    puts [format "pins: %d spread %.1f um either side of y = %.1f um, %.2f um apart on each side" \
+        [llength $names] $reach $centre $step]
+}
+
+# mask and operand streams and the core reset on the west edge
+set west_pins {rst_n mask_valid mask_ready mask_last opnd_valid opnd_ready opnd_last}
+for {set bit 0} {$bit < 64} {incr bit} {
+    lappend west_pins "mask_data\[$bit\]"
+}
+for {set bit 0} {$bit < 256} {incr bit} {
+    lappend west_pins "opnd_data\[$bit\]"
+}
+set stream_reach 100.0
+spread_pins $west_pins 0.05 $clock_y $stream_reach
+
+# drain on the east edge
+set east_pins {drain_valid drain_ready drain_last}
+for {set bit 0} {$bit < 256} {incr bit} {
+    lappend east_pins "drain_data\[$bit\]"
+}
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+spread_pins $east_pins [expr {$die_width - 0.05}] $clock_y $stream_reach
 
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 1 -min_distance_in_tracks
 
