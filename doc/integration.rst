@@ -15,11 +15,14 @@ listed at the end.
 Pins
 ----
 
-Every signal pin lies on the die edge, in the regions below. The data and
-control pins of the streams are packed into a band of about 13 um at the
-middle of the spine, so the wires that reach them should arrive along the
-spine's axis. The layers and ranges were read from the cluster's final
-database of the second pass (``build/cluster/final.odb``).
+Every signal pin lies on the die edge, in the regions below. The stream
+pins are spread along the west and east edges over 100 um either side of
+the clock pin, alternating M4 and M6, with the control pins and the mask
+stream nearest the spine and the data pins further out, 0.60 um apart on
+the west edge and 0.75 um apart on the east edge on each side of the
+clock. The layers and ranges were read from the cluster's placed database
+of ``bd15451`` (``build/cluster/4_place.def``), whose pins the later
+stages keep.
 
 .. list-table::
    :header-rows: 1
@@ -37,18 +40,18 @@ database of the second pass (``build/cluster/final.odb``).
    * - ``rst_n``, ``mask_*``
      - 68
      - west
-     - M4 (``rst_n``), M6
-     - y = 251.9 to 256.1
+     - M4 (34), M6 (34)
+     - y = 226.5 to 272.4
    * - ``opnd_*``
      - 259
      - west
-     - M4 (127), M6 (132)
-     - y = 243.4 to 255.9
+     - M4 (130), M6 (129)
+     - y = 150.0 to 348.8
    * - ``drain_*``
      - 259
      - east
-     - M4 (59), M6 (200)
-     - y = 243.3 to 256.1
+     - M4 (130), M6 (129)
+     - y = 150.1 to 348.6
    * - ``reg_*`` and ``reg_clk``
      - 82
      - north
