@@ -450,3 +450,18 @@ outline, so the plan was checked again against the new figures.
        to the fastest flavour.
      - ``runs/tile-eco-2.rst``; the tile's whole run on that database
        (``runs/signoff-6.rst``)
+   * - T22
+     - The top's west pins (the mask and operand streams, ``rst_n`` and
+       ``clk``, 328 pins) were packed into the spine's 38.5 um span on M4
+       and M6, each with its port buffer within 15.6 um and the mask
+       decoder behind them. The detailed route cleared the rest of the die
+       but not that field: 464 of the 478 violations left after iteration
+       20 lay within 12 um of the west edge there.
+     - high
+     - The pins stage places the stream pins of the west and east edges
+       itself, over 100 um either side of the clock pin, alternating M4 and
+       M6, so that each port buffer stands at its own pin in the margin
+       beside the first or last tile column. The route's violations fell
+       from 5,492 to 3,330 after iteration 2, with 75 left at the west end
+       of the spine.
+     - ``runs/cluster-route-5.rst``

@@ -9,54 +9,21 @@ end of every pass. The cluster is eight placed copies of one hardened tile
 (`abt_tile`: two key blocks, 32 lanes, 8 SRAM macros) around a top in a
 horizontal spine (`abt_cluster`), in ASAP7 at 937.5 MHz.
 
-![Routed cluster with its eight tiles, second pass, M2 to M7](runs/cluster-route-3.png)
+![Routed cluster with its eight tiles, M2 to M7](runs/cluster-route-5.png)
 
 The tile is signed off: its whole `signoff run` on the make chain's final
 database says **SIGNOFF PASS** (28 checks pass, none open), with setup
 +4.2 ps at SS, hold +3.1 ps at FF, no pin over the slew limit, clock-pin
 slew 48.0 ps at TT, IR 0.644%, and DRC, LVS and routing clean
 (`runs/signoff-6.rst`, commit `1044f4f`). The cluster, and so the design
-as a whole, is **not signed off**. The cluster is still at the second
-pass's layouts of flow `e46234e`, routed to the end of the router's first
-iteration, where its whole run ended in SIGNOFF OPEN (`runs/signoff-3.rst`).
-Its new flow reaches global route on the tile's signed-off views. Its
-route was stopped at 478 violations, 464 of them in the pin field at the
-west end of the spine (`runs/cluster-route-4.rst`). Every miss is listed in `signoff/pending`.
-The RTL is frozen at `ec25f85` (`doc/plan.rst`, RTL freeze).
+as a whole, is **not signed off**. Its flow now builds it on the tile's
+signed-off views to a GDS routed to the end of the router's schedule, with
+2 router violations left at the `reg_clk` pin, setup -48.3 ps and hold
++0.6 ps on the flow's own timing (`runs/cluster-route-5.rst`, flow
+`bd15451`). Every miss is listed in `signoff/pending`. The RTL is frozen
+at `ec25f85` (`doc/plan.rst`, RTL freeze).
 
-The tile's route had stopped after the router's first iteration, because
-the router held about 45 GB on this 47 GB machine. The route stage now runs
-the router's own schedule one iteration at a time with larger clips while
-violations are dense, at a 31.4 GB peak (`runs/tile-route-6.rst`), and the
-ECO routes the whole tile again from the guides, because rerouting only
-some nets left others broken (`runs/tile-eco-1.rst`). The ECO's clock
-splits now serve nearby sinks only, and hold behind them allows for the
-wire that the repair cannot see (`runs/tile-eco-2.rst`). The remaining
-misses come from the clock insertion over the far tile column, and, at the
-top, ports, reset and broadcast timing. The flow has
-changed at both levels, each change judged at a stage short of a whole run
-of the cluster:
-
-One item is open for a reason in the tool: sign-off's `mutants` check
-cannot decide the cluster's five surviving mutants, at its patience of 4 or
-with signoff 1.6d at the configuration's own (tried twice), because its equivalence proof
-gives up at this size. The project's own k-induction proofs on the
-survivors' modules stand in for it (`doc/verification.rst`, Mutants), and
-the row stays in `signoff/pending`.
-
-| change | judged at | record |
-|---|---|---|
-| the tile routed one router iteration at a time, with 14-cell clips while violations are dense | whole run of the route stage's database: routing, DRC, LVS and setup pass | `runs/tile-route-6.rst`, `runs/signoff-4.rst` |
-| the ECO takes every wire off after its repair and routes the tile again from the guides | routed with no violation in 67 minutes; whole run of the make chain's final database: 25 checks pass, hold at one endpoint and 20 slew pins open | `runs/tile-eco-1.rst`, `runs/signoff-5.rst` |
-| the ECO's clock splits by sink group, with a hold allowance behind each for the unseen wire; setup swaps in the swap stage | whole run of the make chain's final database: SIGNOFF PASS, hold +3.1 ps at FF, setup +4.2 ps at SS | `runs/tile-eco-2.rst`, `runs/signoff-6.rst` |
-| threshold-voltage swaps on the routed tile for the last slew and hold misses | flow's timing on the ECO's extraction: slew pins 20 to 0, hold -14.9 to -13.0 ps | `runs/tile-eco-1.rst` |
-| a 320 ps slew limit on every pin of the top, tile pins included | global route on the tile's final views: setup -3.3 ps estimated, from -122.8 ps (a scan input into a tile at 1,150 ps) | `runs/cluster-grt-3.rst` |
-| the top's global route estimated with wire values fitted to its extraction, and an ECO stage on the routed top | global route on the second-pass tile views; ECO up to its route on the ports trial (broadcast -66.7 to +10.2 ps, hold at FF -29.8 to +10.0 ps) | `runs/cluster-eco-1.rst` |
-| every top port buffered at its pin, hold from `rst_n` repaired as `shift` times it, far spine stages clocked 60 ps late, the top built on the tile's final abstract | global route estimates pass, but routed and extracted the top reads setup -109.0 ps and hold -29.8 ps at FF (broadcast -66.7 ps) | `runs/cluster-ports-1.rst` |
-| the tile's M6 supply pins cut at its vias, so that each tile feeds the top's grid over its area | grid-only IR solve, 0.18% and 0.21% | `runs/cluster-ir-1.rst` |
-| a designed tile clock tree (H-tree, clock gates cloned by location) | tree stage, 278 to 332 ps; not taken | `runs/tile-clock-1.rst` |
-| the tile's ECO stage (slow clock nets, slew, setup and hold on extracted wires) now in the chain before the final stage | run up to its route on the second-pass database | `runs/tile-route-5.rst` |
-| the platform's via resistances in the project's own extractions | the ECO's extraction matches sign-off's slack | `doc/design_review.rst`, T17 |
+## Results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -78,6 +45,13 @@ the row stays in `signoff/pending`.
 | scan chains flushed, final netlists | every chain | tile 16 of 16 (1,461 to 1,462 flops, chained by clock branch); cluster 136 of 136 (top 8 of 1,068 to 1,069) | `make check-scan-tile`, `make check-scan-cluster` on the second pass |
 | flat timing across both levels | 0 | `func` at SS: setup -111.0 ps (chain tails to `scan_out`), hold -69.2 ps (drain collector); `func` at FF: setup +97.0 ps, hold -65.5 ps; `shift`: hold -171.9 ps at SS (core reset synchroniser) and -52.5 ps at FF | `make check-flat-timing` sessions on the second pass |
 
+One item is open for a reason in the tool: sign-off's `mutants` check
+cannot decide the cluster's five surviving mutants, at its patience of 4 or
+with signoff 1.6d at the configuration's own (tried twice), because its equivalence proof
+gives up at this size. The project's own k-induction proofs on the
+survivors' modules stand in for it (`doc/verification.rst`, Mutants), and
+the row stays in `signoff/pending`.
+
 The power-virus IR maps of the first grid, kept as the views from before
 any grid change: `runs/tile-ir-vdd-before.png`, `runs/tile-ir-vss-before.png`
 `runs/cluster-ir-vdd-before.png` and `runs/cluster-ir-vss-before.png`
@@ -87,6 +61,35 @@ script: `runs/tile-ir-vdd-after.png` and `runs/tile-ir-vss-after.png`
 
 The open items, each with its figure and reason, are listed in
 `signoff/pending`.
+
+## Closure changes
+
+The tile's route had stopped after the router's first iteration, because
+the router held about 45 GB on this 47 GB machine. The route stage now runs
+the router's own schedule one iteration at a time with larger clips while
+violations are dense, at a 31.4 GB peak (`runs/tile-route-6.rst`), and the
+ECO routes the whole tile again from the guides, because rerouting only
+some nets left others broken (`runs/tile-eco-1.rst`). The ECO's clock
+splits now serve nearby sinks only, and hold behind them allows for the
+wire that the repair cannot see (`runs/tile-eco-2.rst`). The remaining
+misses come from the clock insertion over the far tile column, and, at the
+top, ports, reset and broadcast timing.
+
+Each change was judged at the stage named, short of a whole run of the cluster where it says so.
+
+| change | judged at | record |
+|---|---|---|
+| the tile routed one router iteration at a time, with 14-cell clips while violations are dense | whole run of the route stage's database: routing, DRC, LVS and setup pass | `runs/tile-route-6.rst`, `runs/signoff-4.rst` |
+| the ECO takes every wire off after its repair and routes the tile again from the guides | routed with no violation in 67 minutes; whole run of the make chain's final database: 25 checks pass, hold at one endpoint and 20 slew pins open | `runs/tile-eco-1.rst`, `runs/signoff-5.rst` |
+| the ECO's clock splits by sink group, with a hold allowance behind each for the unseen wire; setup swaps in the swap stage | whole run of the make chain's final database: SIGNOFF PASS, hold +3.1 ps at FF, setup +4.2 ps at SS | `runs/tile-eco-2.rst`, `runs/signoff-6.rst` |
+| threshold-voltage swaps on the routed tile for the last slew and hold misses | flow's timing on the ECO's extraction: slew pins 20 to 0, hold -14.9 to -13.0 ps | `runs/tile-eco-1.rst` |
+| a 320 ps slew limit on every pin of the top, tile pins included | global route on the tile's final views: setup -3.3 ps estimated, from -122.8 ps (a scan input into a tile at 1,150 ps) | `runs/cluster-grt-3.rst` |
+| the top's global route estimated with wire values fitted to its extraction, and an ECO stage on the routed top | global route on the second-pass tile views; ECO up to its route on the ports trial (broadcast -66.7 to +10.2 ps, hold at FF -29.8 to +10.0 ps) | `runs/cluster-eco-1.rst` |
+| every top port buffered at its pin, hold from `rst_n` repaired as `shift` times it, far spine stages clocked 60 ps late, the top built on the tile's final abstract | global route estimates pass, but routed and extracted the top reads setup -109.0 ps and hold -29.8 ps at FF (broadcast -66.7 ps) | `runs/cluster-ports-1.rst` |
+| the tile's M6 supply pins cut at its vias, so that each tile feeds the top's grid over its area | grid-only IR solve, 0.18% and 0.21% | `runs/cluster-ir-1.rst` |
+| a designed tile clock tree (H-tree, clock gates cloned by location) | tree stage, 278 to 332 ps; not taken | `runs/tile-clock-1.rst` |
+| the tile's ECO stage (slow clock nets, slew, setup and hold on extracted wires) now in the chain before the final stage | run up to its route on the second-pass database | `runs/tile-route-5.rst` |
+| the platform's via resistances in the project's own extractions | the ECO's extraction matches sign-off's slack | `doc/design_review.rst`, T17 |
 
 ## Running it
 
