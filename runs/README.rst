@@ -422,6 +422,15 @@ not taken.
      - 0
      - passes
      - 56,642 die, 24,555 cell area
+   * - ``cluster-route-5``, stream pins spread along the west and east edges; route stage to iteration 2, then the ECO's route to the end
+     - cluster
+     - ECO route to iteration 64, 2 router violations (``reg_clk`` pin), GDS
+     - -48.3 (flow's timing on the ECO's extraction, ``scan_out``)
+     - -202.9
+     - 27.1 at SS, 0.6 at FF
+     - 0
+     - -
+     - 550,000 die
    * - ``cluster-route-4``, the top on the tile's signed-off views, route at 14 threads; stopped in iteration 21
      - cluster
      - global route; detailed route to iteration 20, 478 router violations, 464 of them in the west edge's pin field
