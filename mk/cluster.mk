@@ -35,7 +35,7 @@ CLUSTER_RTL := $(sort $(wildcard rtl/*.sv))
 CLUSTER_SCRIPTS := flow/cluster/libraries.tcl
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-ir-estimate cluster-cts cluster-grt cluster-route \
-    cluster-eco cluster-gds
+    cluster-eco cluster-swap cluster-gds
 
 # Synthesise the top with the tiles as black boxes. The step stops at the
 # netlist, because the flow's own database step needs the tile's LEF.
@@ -172,16 +172,26 @@ cluster-route: cluster-grt
 	        || { tail -20 $(CLUSTER_DIR)/7_route.log; exit 1; }; grep "^detail route" $(CLUSTER_DIR)/7_route.log'
 
 # Repair slew, setup and hold on the route's extracted wires, route the
-# changed nets again and extract the result. Its database, DEF and SPEF are
-# the cluster's final ones.
+# whole top again from the guides and extract the result.
 cluster-eco: cluster-route
 	@flow/stage.sh $(CLUSTER_DIR)/8_eco.hash $(CLUSTER_DIR)/7_route.odb $(CLUSTER_DIR)/7_route.spef $(CLUSTER_SDC) \
 	    $(CLUSTER_POST_PLACE) flow/cluster/extract.tcl flow/cluster/eco.tcl flow/tile/route_steps.tcl -- \
 	    $(CLUSTER_LATE_RUN) THREADS=$(CLUSTER_ROUTE_THREADS) IN=$(CLUSTER_DIR)/7_route.odb SPEF=$(CLUSTER_DIR)/7_route.spef \
-	    OUT=$(CLUSTER_DIR)/final.odb DEF=$(CLUSTER_DIR)/final.def DRC=$(CLUSTER_DIR)/8_eco_drc.rpt \
+	    OUT=$(CLUSTER_DIR)/8_eco.odb DEF=$(CLUSTER_DIR)/8_eco.def DRC=$(CLUSTER_DIR)/8_eco_drc.rpt \
 	    REPORT=$(CLUSTER_DIR)/8_eco.rpt END_ITER=$(CLUSTER_ECO_END_ITER) ROUTE_CLIP=$(ROUTE_CLIP) \
 	    taskset -c $(CLUSTER_ROUTE_CPUS) bash -c 'openroad -no_init -exit flow/cluster/eco.tcl > $(CLUSTER_DIR)/8_eco.log 2>&1 \
 	        || { tail -20 $(CLUSTER_DIR)/8_eco.log; exit 1; }; grep "^eco" $(CLUSTER_DIR)/8_eco.log'
+
+# Threshold-voltage swaps on the ECO's routed database for the last setup
+# and slew misses, which keep every footprint and wire. Its database and
+# DEF are the cluster's final ones.
+cluster-swap: cluster-eco
+	@flow/stage.sh $(CLUSTER_DIR)/9_swap.hash $(CLUSTER_DIR)/8_eco.odb $(CLUSTER_DIR)/8_eco.spef $(CLUSTER_SDC) \
+	    $(CLUSTER_POST_PLACE) flow/cluster/eco_swap.tcl -- \
+	    $(CLUSTER_LATE_RUN) IN=$(CLUSTER_DIR)/8_eco.odb SPEF=$(CLUSTER_DIR)/8_eco.spef SETUP_MARGIN=10 \
+	    OUT=$(CLUSTER_DIR)/final.odb DEF=$(CLUSTER_DIR)/final.def REPORT=$(CLUSTER_DIR)/9_swap.rpt \
+	    taskset -c $(CLUSTER_CPUS) bash -c 'openroad -no_init -exit flow/cluster/eco_swap.tcl > $(CLUSTER_DIR)/9_swap.log 2>&1 \
+	        || { tail -20 $(CLUSTER_DIR)/9_swap.log; exit 1; }; grep "^eco_swap" $(CLUSTER_DIR)/9_swap.log'
 
 # Stream the cluster with the tiles' and the cells' GDS. The layer file
 # names its LEFs relative to the DEF's folder, so it is written beside it.
@@ -192,7 +202,7 @@ CLUSTER_CELL_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 # The SRAM macros have no layout in the kit (their abstracts are black
 # boxes), so their cells stay empty inside the tile's GDS, as in the tile's
 # own stream.
-cluster-gds: cluster-eco tile-final
+cluster-gds: cluster-swap tile-final
 	@flow/stage.sh $(CLUSTER_DIR)/gds.hash $(CLUSTER_DIR)/final.def $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_GDS) -- \
 	    bash -c 'set -o pipefail; $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	        --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(CLUSTER_DIR)/klayout.lyt \

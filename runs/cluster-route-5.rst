@@ -194,3 +194,46 @@ the route.
    * - worst hold at FF, flow's timing
      - +5.2 ps at global route
      - +0.6 ps on the ECO's extraction
+
+Swap stage, trial on the ECO's database
+---------------------------------------
+
+The whole run of this database (``runs/signoff-7.rst``) read setup
+-29.2 ps on the broadcast to the spine stage of column 3 and -37.8 ps at
+``scan_out[27]``, and 13 pins over the slew limit at SS. The broadcast path
+runs through a dozen low-threshold (L) buffers. As on the tile, the kit's
+three flavours of a cell share footprint, pins and metal, so a flavour swap
+needs no reroute. ``flow/cluster/eco_swap.tcl`` swaps, on the ECO's
+database and extraction, the driver of each pin over 300 ps to the fastest
+flavour, then along each setup path under 10 ps at SS (the scan inputs'
+paths left out, as ``func`` does not time them) each combinational cell
+whose output keeps more than 15 ps of hold slack. Registers are left alone,
+since their outputs also start the scan shift paths.
+
+It ran once on a copy of ``final.odb`` in ``build/scratch/swap``, at one
+thread, beside the whole run:
+
+.. code-block:: text
+
+   eco_swap: 13 pins over 320 ps before
+   eco_swap: 23 drivers to the fastest flavour for slew
+   eco_swap: 24 endpoints under 10 ps at SS
+   eco_swap: 28 cells to the fastest flavour, 2 endpoints still under 0 ps
+   eco_swap: still short: {scan_out[27]} {scan_out[39]}
+   eco_swap: 8 pins over 320 ps after
+   eco_swap after: slow, worst setup -48.3 ps, worst hold 27.1 ps
+   eco_swap after: fast, worst setup 124.5 ps, worst hold 0.6 ps
+   eco_swap after: broadcast setup 10.0 ps, scan_out setup -48.3 ps, drain_ready hold 13.0 ps (slow/fast)
+
+An earlier trial of the script read setup -1708.1 ps in its own session
+after the swaps, while a new session on the database it wrote read
+-48.3 ps, with the broadcast no longer among the worst paths. The stage
+therefore reads the extraction again before its figures. The stage is now
+in the chain (``make cluster-swap``, between the ECO and the GDS), and its
+database and DEF are the cluster's final ones, so the ECO now writes
+``8_eco.odb``. That renaming reruns the ECO in the next build. The swap
+stage has not been through a whole run. It leaves the scan outputs, whose
+cause is their path over ``u_tile5`` (above), and 8 pins over the slew
+limit, the worst of them ``u_tile6/scan_in[15]`` at 490 ps, a net of about
+220 um on M3 and M4 from a ``BUFx2`` in the channel, which needs a larger
+driver or a buffer, and so a reroute.

@@ -115,7 +115,7 @@ check, and `signoff run --early` on both levels. `.ci/run` calls it.
 | `make tile-eco-swap` | the last slew, setup and hold misses mended on the routed tile by threshold-voltage swaps, which keep every footprint and wire; `tile-final` reads its database |
 | `make tile-cts-views` | early views of the tile from its clock tree database, for trials of the top before the tile is routed; the cluster's flow itself uses the final abstract and views of `make tile-final` and `make tile-views` |
 | `make cluster-place` | the cluster from RTL through placement |
-| `make cluster-cts`, `cluster-grt`, `cluster-route`, `cluster-final` | the cluster's later stages to its GDS with the eight tiles |
+| `make cluster-cts`, `cluster-grt`, `cluster-route`, `cluster-eco`, `cluster-swap`, `cluster-final` | the cluster's later stages: clock tree, global route, the first iterations of the detailed route, the ECO's repair and route to the end, threshold-voltage swaps, and the GDS with the eight tiles |
 | `make signoff` | both levels from RTL to GDS, both whole sign-off runs and the project's own checks |
 | `make cluster-ir-estimate` | the top-only IR estimate with the tiles as current sources |
 | `make ir-maps` | maps of both rails of both levels from the sign-off runs' `ir` voltage files (`IR_MAP_TILE_RUN`, `IR_MAP_CLUSTER_RUN` name a run of the check alone) |
