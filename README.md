@@ -29,7 +29,7 @@ at `ec25f85` (`doc/plan.rst`, RTL freeze).
 |---|---|---|---|
 | tile setup slack, SS, `func` | -53 ps at placement, 0 at sign-off | +4.2 ps at SS, passes at every corner in both modes; +2.7 ps after the first ECO, -5.5 ps on the second pass | `runs/signoff-6.rst`, whole run of the make chain at `1044f4f` (database of `dfb9823`) |
 | tile hold slack, FF | 0 | +3.1 ps at FF, +10.4 ps at TT, +21.0 ps at SS; -9.6 ps after the first ECO, -16.0 ps (117 endpoints) before any ECO | `runs/signoff-6.rst`, whole run of the make chain at `1044f4f` |
-| cluster top setup slack, SS, `func` | as the tile | sign-off -91.2 ps (broadcaster to the spine stage of column 3) on the tile's final views with their wires, with the setup check dropped from the scan inputs in `func`; hold -57.0 ps at FF from the unbuffered `drain_ready` port (flat timing -69.2 ps at SS on the same path); hold at SS in `func` passes | `runs/signoff-3.rst` (layout `e46234e`, views `d5dcd3b`) |
+| cluster top setup slack, SS, `func` | as the tile | sign-off -29.2 ps on the broadcast to the spine stage of column 3 (16 endpoints) and -37.8 ps at `scan_out[27]` from `u_tile1`'s chain tail, with the setup check dropped from the scan inputs in `func`; every hold and removal check passes in both modes at every corner (second pass: setup -91.2 ps, hold -57.0 ps at FF, removal -132.2 ps in `shift`); the swap stage added since reads the broadcast at +10.0 ps on the flow's timing, not yet in a whole run | `runs/signoff-7.rst`, whole run at `826b799` (layout of flow `bd15451`); `runs/cluster-route-5.rst` |
 | die area | tile at most 56,700 um2, cluster at most 550,000 um2 | tile 260.928 x 217.080 um (56,642 um2), cluster 1,100 x 500 um (550,000 um2) | floorplan logs of the second pass (`make tile-floorplan`, `make cluster-floorplan`) |
 | sustained rate, `pair_cycles * lanes` | at most 65,536 | 2,048 x 32 = 65,536 | bench `+test=workload`, `signoff run --only bench` at `9c90b4f` |
 | dispatch latency | at most 6 cycles | 6 (DISPATCH 5) | top unit bench at `2702754`; 5 before the broadcaster's launch register |
@@ -37,7 +37,7 @@ at `ec25f85` (`doc/plan.rst`, RTL freeze).
 | top cells | 36,000 locked (54,000 allowed in synthesis) | 43,075 synthesised | `make cluster-synth` at `97c2429` |
 | SLVT share of instances | at most 35% | 28.8% of the tile and 27.8% of the top (second-pass final netlists) | `make check-slvt-share` on the second pass |
 | static IR drop per rail, tile | 0.7% | 4.06 mV (0.644%) on VDD and 3.17 mV (0.503%) on VSS at SS, the `ir` check's own load (86.5 mW); 3.01 mV on VDD (0.48%) and 3.26 mV on VSS (0.52%) in the first pass | `runs/signoff-6.rst`, `runs/signoff-1.rst` |
-| static IR drop, top share at power-virus power, sign-off | 1.7% | 12.2 mV on VDD (1.93%) and 11.5 mV on VSS (1.83%) at 764 mW, each tile at 93 mW, worst at the tiles' single feed points | `runs/signoff-3.rst` (layout `e46234e`) |
+| static IR drop, top share at power-virus power, sign-off | 1.7% | 7.01 mV on VDD (1.11%) and 6.68 mV on VSS (1.06%) at 748 mW, each tile at 91.0 mW (its signed-off 86.5 mW plus 5%); 1.39% and 1.33% at 1.25 times that power; 1.93% and 1.83% on the second pass | `runs/signoff-7.rst`, `runs/cluster-ir-2.rst` |
 | DRC and LVS, routed GDS | no marker, no short | tile passes both, with the second ECO; cluster 4,042 DRC markers in 24 rules on 1,100 of 5,500 windows and 1,320 shorts on the second pass | tile `runs/signoff-6.rst`; cluster `runs/signoff-3.rst` (layout `e46234e`) |
 | clock insertion and skew, cluster pin to every flop and SRAM | 595 ps, 100 ps | flat at SS: 728.0 to 972.9 ps, skew 245.0 ps; tile pins at 442 to 469 ps, 286 to 424 ps inside the tiles, top registers at 882 to 973 ps. Port skew passes at both levels; clock slew at TT 48.0 ps in the tile (passes, `runs/signoff-6.rst`) and 114.5 ps at the top against 60 ps | `make check-clock-insertion` on the second pass, `runs/signoff-2.rst` |
 | mutants caught | 26 of 30, 14 of 20 in control | cluster 25 of 30 and 16 of 20, the five survivors change no output (proofs on their modules); tile 26 of 30 and 16 of 20 | `runs/signoff-2.rst`, Verification guide, Mutants |
@@ -57,7 +57,7 @@ any grid change: `runs/tile-ir-vdd-before.png`, `runs/tile-ir-vss-before.png`
 `runs/cluster-ir-vdd-before.png` and `runs/cluster-ir-vss-before.png`
 (`make ir-maps`). The tile's maps from its signed-off run, drawn by the same
 script: `runs/tile-ir-vdd-after.png` and `runs/tile-ir-vss-after.png`
-(`runs/signoff-6.rst`). The cluster's are to come from its whole run.
+(`runs/signoff-6.rst`). The cluster's maps of its whole run on the ECO's route are `runs/cluster-ir-vdd-after.png` and `runs/cluster-ir-vss-after.png` (`runs/cluster-ir-2.rst`).
 
 The open items, each with its figure and reason, are listed in
 `signoff/pending`.
