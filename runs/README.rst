@@ -422,6 +422,15 @@ not taken.
      - 0
      - passes
      - 56,642 die, 24,555 cell area
+   * - ``signoff-7``, cluster whole run on the ECO's route
+     - cluster
+     - sign-off, SIGNOFF FAIL on six stale rows; slack, electrical, drc and mutants open
+     - -37.8 (scan output), -29.2 (broadcast)
+     - -157.9
+     - 0.6 at FF
+     - -
+     - 6 markers (M6.W.3)
+     - 550,000 die
    * - ``cluster-route-5``, stream pins spread along the west and east edges; route stage to iteration 2, then the ECO's route to the end
      - cluster
      - ECO route to iteration 64, 2 router violations (``reg_clk`` pin), GDS

@@ -16,12 +16,14 @@ database says **SIGNOFF PASS** (28 checks pass, none open), with setup
 +4.2 ps at SS, hold +3.1 ps at FF, no pin over the slew limit, clock-pin
 slew 48.0 ps at TT, IR 0.644%, and DRC, LVS and routing clean
 (`runs/signoff-6.rst`, commit `1044f4f`). The cluster, and so the design
-as a whole, is **not signed off**. Its flow now builds it on the tile's
-signed-off views to a GDS routed to the end of the router's schedule, with
-2 router violations left at the `reg_clk` pin, setup -48.3 ps and hold
-+0.6 ps on the flow's own timing (`runs/cluster-route-5.rst`, flow
-`bd15451`). Every miss is listed in `signoff/pending`. The RTL is frozen
-at `ec25f85` (`doc/plan.rst`, RTL freeze).
+as a whole, is **not signed off**. Its whole run on the ECO's route
+(`runs/signoff-7.rst`, layout of flow `bd15451`) leaves four checks open:
+setup -29.2 ps on the broadcast and -37.8 ps at one scan output, 13 pins
+over the slew limit, 6 DRC markers of one rule, and the mutants check
+(`tool:`). Routing, LVS, IR, clocks and the level check pass there. The
+flat clock insertion (717.4 to 917.2 ps against 595 ps) is open as well.
+Every miss is listed in `signoff/pending`. The RTL is frozen at `ec25f85`
+(`doc/plan.rst`, RTL freeze).
 
 ## Results
 
@@ -38,12 +40,12 @@ at `ec25f85` (`doc/plan.rst`, RTL freeze).
 | SLVT share of instances | at most 35% | 28.8% of the tile and 27.8% of the top (second-pass final netlists) | `make check-slvt-share` on the second pass |
 | static IR drop per rail, tile | 0.7% | 4.06 mV (0.644%) on VDD and 3.17 mV (0.503%) on VSS at SS, the `ir` check's own load (86.5 mW); 3.01 mV on VDD (0.48%) and 3.26 mV on VSS (0.52%) in the first pass | `runs/signoff-6.rst`, `runs/signoff-1.rst` |
 | static IR drop, top share at power-virus power, sign-off | 1.7% | 7.01 mV on VDD (1.11%) and 6.68 mV on VSS (1.06%) at 748 mW, each tile at 91.0 mW (its signed-off 86.5 mW plus 5%); 1.39% and 1.33% at 1.25 times that power; 1.93% and 1.83% on the second pass | `runs/signoff-7.rst`, `runs/cluster-ir-2.rst` |
-| DRC and LVS, routed GDS | no marker, no short | tile passes both, with the second ECO; cluster 4,042 DRC markers in 24 rules on 1,100 of 5,500 windows and 1,320 shorts on the second pass | tile `runs/signoff-6.rst`; cluster `runs/signoff-3.rst` (layout `e46234e`) |
-| clock insertion and skew, cluster pin to every flop and SRAM | 595 ps, 100 ps | flat at SS: 728.0 to 972.9 ps, skew 245.0 ps; tile pins at 442 to 469 ps, 286 to 424 ps inside the tiles, top registers at 882 to 973 ps. Port skew passes at both levels; clock slew at TT 48.0 ps in the tile (passes, `runs/signoff-6.rst`) and 114.5 ps at the top against 60 ps | `make check-clock-insertion` on the second pass, `runs/signoff-2.rst` |
+| DRC and LVS, routed GDS | no marker, no short | tile passes both, with the second ECO; cluster LVS trace and routing pass, DRC 6 markers of M6.W.3 (the clock trunk's double-width rule on M6), from 4,042 markers in 24 rules and 1,320 shorts on the second pass | tile `runs/signoff-6.rst`; cluster `runs/signoff-7.rst` |
+| clock insertion and skew, cluster pin to every flop and SRAM | 595 ps, 100 ps | flat at SS: 717.4 to 917.2 ps, skew 199.9 ps; tile pins at 432 to 455 ps, up to 427 ps inside the tiles, top registers at 803 to 917 ps (second pass 728.0 to 972.9 ps, 245.0 ps). Port skew and clock-pin slew pass at both levels | `make check-clock-insertion` on the netlists and SPEF of `runs/signoff-7.rst` |
 | mutants caught | 26 of 30, 14 of 20 in control | cluster 25 of 30 and 16 of 20, the five survivors change no output (proofs on their modules); tile 26 of 30 and 16 of 20 | `runs/signoff-2.rst`, Verification guide, Mutants |
 | coverage of the RTL | 90% of lines and of branches | both levels pass | `runs/signoff-2.rst` |
 | scan chains flushed, final netlists | every chain | tile 16 of 16 (1,461 to 1,462 flops, chained by clock branch); cluster 136 of 136 (top 8 of 1,068 to 1,069) | `make check-scan-tile`, `make check-scan-cluster` on the second pass |
-| flat timing across both levels | 0 | `func` at SS: setup -111.0 ps (chain tails to `scan_out`), hold -69.2 ps (drain collector); `func` at FF: setup +97.0 ps, hold -65.5 ps; `shift`: hold -171.9 ps at SS (core reset synchroniser) and -52.5 ps at FF | `make check-flat-timing` sessions on the second pass |
+| flat timing across both levels | 0 | `func` at SS: setup -48.3 ps (`u_tile1`'s chain tail to `scan_out[27]`), hold +2.4 ps; `func` at FF: setup +167.9 ps, hold +0.6 ps (pass); `shift` at SS: setup +535.6 ps, hold +2.8 ps (pass); `shift` at FF not run on this layout | `make check-flat-timing` sessions on the netlists and SPEF of `runs/signoff-7.rst` |
 
 One item is open for a reason in the tool: sign-off's `mutants` check
 cannot decide the cluster's five surviving mutants, at its patience of 4 or
