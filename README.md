@@ -81,6 +81,8 @@ Each change was judged at the stage named, short of a whole run of the cluster w
 
 | change | judged at | record |
 |---|---|---|
+| the top's stream pins spread 100 um either side of the clock pin, each port buffer at its pin; the route stage stops after iteration 2 and the ECO routes the top to the end | whole run of the ECO's route: routing, LVS, IR, clocks and levels pass; 2 router violations at the `reg_clk` pin | `runs/cluster-route-5.rst`, `runs/signoff-7.rst` |
+| threshold-voltage swaps on the top's routed ECO database | flow's timing on a copy of the ECO's database: broadcast -29.2 to +10.0 ps, slew pins 13 to 8; not yet in a whole run | `runs/cluster-route-5.rst` |
 | the tile routed one router iteration at a time, with 14-cell clips while violations are dense | whole run of the route stage's database: routing, DRC, LVS and setup pass | `runs/tile-route-6.rst`, `runs/signoff-4.rst` |
 | the ECO takes every wire off after its repair and routes the tile again from the guides | routed with no violation in 67 minutes; whole run of the make chain's final database: 25 checks pass, hold at one endpoint and 20 slew pins open | `runs/tile-eco-1.rst`, `runs/signoff-5.rst` |
 | the ECO's clock splits by sink group, with a hold allowance behind each for the unseen wire; setup swaps in the swap stage | whole run of the make chain's final database: SIGNOFF PASS, hold +3.1 ps at FF, setup +4.2 ps at SS | `runs/tile-eco-2.rst`, `runs/signoff-6.rst` |
