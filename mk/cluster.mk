@@ -172,11 +172,18 @@ cluster-route: cluster-grt
 	        || { tail -20 $(CLUSTER_DIR)/7_route.log; exit 1; }; grep "^detail route" $(CLUSTER_DIR)/7_route.log'
 
 # Repair slew, setup and hold on the route's extracted wires, route the
-# whole top again from the guides and extract the result.
+# whole top again from the guides and extract the result. Before the
+# repairs, each register region whose mean clock arrival lies more than
+# CLUSTER_REGION_BAND below the mean of all the top's registers is padded
+# up to it, so that the port registers keep within sign-off's 53.3 ps of
+# the mean with the regions' own spread of about 10 to 20 ps on top.
+CLUSTER_REGION_BAND ?= 25
 cluster-eco: cluster-route
 	@flow/stage.sh $(CLUSTER_DIR)/8_eco.hash $(CLUSTER_DIR)/7_route.odb $(CLUSTER_DIR)/7_route.spef $(CLUSTER_SDC) \
-	    $(CLUSTER_POST_PLACE) flow/cluster/extract.tcl flow/cluster/eco.tcl flow/tile/route_steps.tcl -- \
+	    $(CLUSTER_POST_PLACE) flow/cluster/extract.tcl flow/cluster/eco.tcl flow/cluster/region_pads.tcl \
+	    flow/tile/route_steps.tcl -- \
 	    $(CLUSTER_LATE_RUN) THREADS=$(CLUSTER_ROUTE_THREADS) IN=$(CLUSTER_DIR)/7_route.odb SPEF=$(CLUSTER_DIR)/7_route.spef \
+	    PAD_BUFFER=$(CLUSTER_PAD_BUFFER) REGION_BAND=$(CLUSTER_REGION_BAND) PAD_TOLERANCE=$(CLUSTER_PAD_TOLERANCE) \
 	    OUT=$(CLUSTER_DIR)/8_eco.odb DEF=$(CLUSTER_DIR)/8_eco.def DRC=$(CLUSTER_DIR)/8_eco_drc.rpt \
 	    REPORT=$(CLUSTER_DIR)/8_eco.rpt END_ITER=$(CLUSTER_ECO_END_ITER) ROUTE_CLIP=$(ROUTE_CLIP) \
 	    taskset -c $(CLUSTER_ROUTE_CPUS) bash -c 'openroad -no_init -exit flow/cluster/eco.tcl > $(CLUSTER_DIR)/8_eco.log 2>&1 \

@@ -3,9 +3,23 @@
 source flow/cluster/corners.tcl
 set_thread_count $::env(THREADS)
 read_db $::env(IN)
+
+# Read the extraction before the constraints. The port budgets count from
+# the register nearest the mean clock arrival, chosen when the constraints
+# are read: read before the extraction, they took a spine stage register
+# 20 ps later than sign-off's choice on the same route, and the ECO saw the
+# input ports' hold 20 ps better than sign-off did (+12.6 against -7.2 ps
+# at opnd_data[254], runs/signoff-8.rst). The extraction is read once more
+# after the constraints, whose port loads it would otherwise miss.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/cluster/scan_enable_timing.tcl
+foreach name [array names ::clock_arrival::chosen] {
+    puts "eco: port budgets count from [lindex [split $name ,] 1] ([lindex [split $name ,] 0])"
+}
 source flow/cluster/port_buffers.tcl
 source flow/cluster/stage_report.tcl
 source flow/cluster/reset_hold.tcl
@@ -31,6 +45,7 @@ proc report_slack {stage} {
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(SPEF)
 }
+source flow/cluster/region_pads.tcl
 report_slack "eco routed"
 set report $::env(REPORT)
 set ::env(REPORT) [file rootname $report]_before.rpt
@@ -54,6 +69,8 @@ foreach inst [$block getInsts] {
 # net would read far faster than it routes. Hold buffers stand beside their
 # sinks, where the missing wire errs towards more buffers, not fewer.
 global_route -start_incremental
+pad_register_regions "eco" $::env(PAD_BUFFER) $::env(REGION_BAND) $::env(PAD_TOLERANCE)
+report_slack "eco after the region pads"
 repair_design -slew_margin 10 -cap_margin 5
 report_slack "eco after repair_design"
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal

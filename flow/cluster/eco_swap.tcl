@@ -11,6 +11,11 @@
 source flow/cluster/corners.tcl
 set_thread_count $::env(THREADS)
 read_db $::env(IN)
+# the extraction before the constraints, so that the port budgets count from
+# the register that sign-off takes, and again after them (flow/cluster/eco.tcl)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/cluster/scan_enable_timing.tcl
@@ -18,6 +23,9 @@ source flow/cluster/stage_report.tcl
 source flow/cluster/port_buffers.tcl
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(SPEF)
+}
+foreach name [array names ::clock_arrival::chosen] {
+    puts "eco_swap: port budgets count from [lindex [split $name ,] 1] ([lindex [split $name ,] 0])"
 }
 set db [ord::get_db]
 set block [ord::get_db_block]
