@@ -702,3 +702,352 @@ The placed figures have no wires and, for timing, ideal clocks, so they only
 show that the scripts run and where to look first. Not yet run: any script
 on final netlists, SPEF or databases, ``shift`` at FF, and the flat timing
 and insertion with extracted parasitics and a built clock tree.
+
+Input cases of the scripts
+--------------------------
+
+``make check-tool-cases`` runs the Python scripts of ``tools/`` on small
+inputs in ``tests/cases/``, one folder for each script. It is part of
+``make test``, takes about 15 seconds on one CPU and reads nothing from
+``build/``. Each case gives one script its input files and must end with
+the expected exit status and print the expected part of a message. A bad
+input must end with a non-zero status, and a good input, where a script has
+one, with status 0, so that you see the script both pass and fail. A Python
+traceback is a failure like any other, and such a case matches the name of
+the exception. Every input was written for this project, so there is no
+``tests/fixtures/`` folder.
+
+``tests/run_cases.sh`` prints one line for each case and ends with
+``run_cases: PASS``. Outputs go to a scratch folder that is removed at the
+end, and KLayout runs with its ``HOME`` there. The runner itself fails
+when ``python3``, ``klayout``, ``yosys``, ``iverilog``, ``vvp`` or
+``verilator`` is not installed, when a script or a case folder is missing,
+when a case folder is empty or belongs to no script, when a file in
+``tests/cases/`` is read by no case, and when a case runs for more than 60
+seconds.
+
+The cases of ``fourstate`` and ``scan_shift`` stop before the simulation.
+``no_tools`` runs them with an empty ``PATH``, and ``timeout`` gives
+``--timeout 0``, which stops their first ``yosys`` call. The scan cases set
+``FLOW_HOME`` to a scratch kit of 15 empty Liberty files, so they do not
+need the ASAP7 kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - case
+     - input
+     - expected outcome
+   * - ``clock_regions``
+     - ``layout``
+     - three registers under two taps, one of them behind a
+       clock gate, and their arrivals
+     - exit 0, ``clk_top_tap_0 2 registers``
+   * - ``clock_regions``
+     - ``no_nets``
+     - a DEF without its ``NETS`` section
+     - exit 1, ``no nets in``
+   * - ``clock_regions``
+     - ``truncated``
+     - a DEF cut inside ``NETS``, which loses one tap
+     - exit 1, ``registers reach no tap``
+   * - ``clock_regions``
+     - ``no_tap``
+     - a register whose clock net has no driver
+     - exit 1, ``registers reach no tap``
+   * - ``clock_regions``
+     - ``no_sinks``
+     - a timing table without ``sink`` rows
+     - exit 1, ``no sink of clk``
+   * - ``clock_regions``
+     - ``bad_arrival``
+     - an arrival that reads ``late``
+     - traceback, ``ValueError``
+   * - ``clock_regions``
+     - ``short_row``
+     - a ``sink`` row without its arrival
+     - traceback, ``IndexError``
+   * - ``clock_regions``
+     - ``missing``
+     - a timing table that does not exist
+     - traceback, ``FileNotFoundError``
+   * - ``ir_map``
+     - ``voltage``
+     - instance voltages of 15 M1 nodes and one M2 node, with
+       ``--supply 0.63 --layer M1``
+     - exit 0, ``ir_map: wrote``
+   * - ``ir_map``
+     - ``no_supply``
+     - the same voltages without ``--supply``
+     - exit 1, ``so --supply is needed``
+   * - ``ir_map``
+     - ``no_layer``
+     - the same voltages with ``--layer M9``
+     - exit 1, ``no points on M9``
+   * - ``ir_map``
+     - ``no_xy``
+     - a file without the location columns
+     - exit 1, ``has no x, y and drop or voltage columns``
+   * - ``ir_map``
+     - ``header_only``
+     - the header line alone
+     - exit 1, ``no points on any layer``
+   * - ``ir_map``
+     - ``truncated``
+     - a last line cut after its X location
+     - traceback, ``TypeError``
+   * - ``ir_map``
+     - ``bad_value``
+     - a voltage that reads ``-``
+     - traceback, ``ValueError``
+   * - ``ir_map``
+     - ``nan_voltage``
+     - a voltage that reads ``nan``
+     - traceback, ``ValueError`` on NaN
+   * - ``ir_map``
+     - ``missing``
+     - a voltage file that does not exist
+     - traceback, ``FileNotFoundError``
+   * - ``bumps``
+     - ``straps``
+     - a 100 um die with two groups of four M9 straps, which
+       gives 2 x 2 bumps
+     - exit 0, ``bumps: wrote``
+   * - ``bumps``
+     - ``no_die``
+     - no ``die`` line
+     - exit 1, ``has no die line``
+   * - ``bumps``
+     - ``no_vss``
+     - no VSS strap
+     - exit 1, ``has no VSS straps``
+   * - ``bumps``
+     - ``one_strap``
+     - a VDD pad over a single whole VDD strap
+     - exit 1, ``covers 1 whole VDD straps``
+   * - ``bumps``
+     - ``truncated``
+     - a last line cut after ``y_min``
+     - traceback, ``TypeError``
+   * - ``bumps``
+     - ``missing``
+     - a strap file that does not exist
+     - traceback, ``FileNotFoundError``
+   * - ``slvt_share``
+     - ``tile``
+     - a tile of ten standard cells (three SLVT), a macro and
+       three physical cells, and a top of four cells and eight tiles
+     - exit 0, ``PASS SLVT share tile 30.0%, cluster 25.0%``
+   * - ``slvt_share``
+     - ``over_limit``
+     - four SLVT cells of ten in the tile
+     - exit 1, ``FAIL SLVT share tile 40.0%``
+   * - ``slvt_share``
+     - ``unknown_cell``
+     - a cell that is not in the kit
+     - exit 1, ``is neither an ASAP7 standard cell nor a known macro``
+   * - ``slvt_share``
+     - ``unparsed``
+     - an ``always`` statement in the tile
+     - exit 1, ``is not understood``
+   * - ``slvt_share``
+     - ``truncated``
+     - a tile netlist cut before ``endmodule``
+     - exit 1, ``has no module abt_tile``
+   * - ``slvt_share``
+     - ``seven_tiles``
+     - a top with seven tiles
+     - exit 1, ``holds 7 abt_tile instances, not 8``
+   * - ``slvt_share``
+     - ``missing``
+     - a top netlist that does not exist
+     - exit 1, ``cannot read``
+   * - ``scan_input_cone``
+     - ``tile``
+     - a tile with 16 chain heads, four of them behind a buffer,
+       and a top with eight tiles and eight chain heads
+     - exit 0, ``scan_input_cone: PASS``
+   * - ``scan_input_cone``
+     - ``second_load``
+     - ``scan_in[3]`` also drives a flop's ``D``
+     - exit 1, ``scan_in[3] reaches 2 pins``
+   * - ``scan_input_cone``
+     - ``wrong_end``
+     - ``scan_in[5]`` ends on the ``D`` of a flop without
+       scan
+     - exit 1, ``scan_in[5] ends on DFFHQNx1``
+   * - ``scan_input_cone``
+     - ``open_input``
+     - ``scan_in[15]`` left unconnected
+     - exit 1, ``tile: found scan_in bits``
+   * - ``scan_input_cone``
+     - ``truncated``
+     - a tile netlist cut before ``endmodule``
+     - exit 1, ``no module abt_tile``
+   * - ``scan_input_cone``
+     - ``seven_tiles``
+     - a top with seven tiles
+     - exit 1, ``cluster: found scan_in bits``
+   * - ``scan_input_cone``
+     - ``missing``
+     - a top netlist that does not exist
+     - exit 1, ``cannot read``
+   * - ``fourstate``
+     - ``no_tools``
+     - an empty ``PATH``
+     - exit 1, ``yosys is not installed``
+   * - ``fourstate``
+     - ``no_top``
+     - an RTL list without ``top``
+     - exit 1, ``cannot read the RTL list``
+   * - ``fourstate``
+     - ``truncated``
+     - an RTL list cut inside its file list
+     - exit 1, ``cannot read the RTL list``
+   * - ``fourstate``
+     - ``missing_source``
+     - an RTL list that names a file that does not
+       exist
+     - exit 1, ``missing rtl/abt_reset_filter.sv``
+   * - ``fourstate``
+     - ``two_modules``
+     - a cell model file that holds two modules
+     - exit 1, ``holds 2 modules, expected one``
+   * - ``fourstate``
+     - ``no_models``
+     - a model pattern that matches no file
+     - exit 1, ``no cell models match``
+   * - ``fourstate``
+     - ``timeout``
+     - the project's RTL with ``--timeout 0``
+     - exit 1, ``yosys did not finish in 0 s``
+   * - ``scan_shift``
+     - ``no_tools``
+     - an empty ``PATH``
+     - exit 1, ``yosys is not installed``
+   * - ``scan_shift``
+     - ``no_flow_home``
+     - ``FLOW_HOME`` not set
+     - exit 1, ``FLOW_HOME is not set``
+   * - ``scan_shift``
+     - ``missing``
+     - a tile netlist that does not exist
+     - exit 1, ``missing``
+   * - ``scan_shift``
+     - ``missing_cluster``
+     - the cluster level with a top netlist that does
+       not exist
+     - exit 1, ``missing``
+   * - ``scan_shift``
+     - ``no_sram_models``
+     - an SRAM model pattern that matches no file
+     - exit 1, ``no SRAM models match``
+   * - ``scan_shift``
+     - ``truncated``
+     - a tile netlist cut before ``endmodule``
+     - exit 1, ``has no module abt_tile``
+   * - ``scan_shift``
+     - ``no_liberty``
+     - a ``FLOW_HOME`` without Liberty files
+     - exit 1, ``found 0 Liberty files of AO LVT at SS``
+   * - ``scan_shift``
+     - ``timeout``
+     - a three-flop tile with ``--timeout 0``
+     - exit 1, ``yosys did not finish in 0 s``
+   * - ``gds_image``
+     - ``metal``
+     - a GDS in KLayout's text form with the boundary, M1, M2
+       and M6
+     - exit 0, ``gds_image: wrote``
+   * - ``gds_image``
+     - ``no_metal``
+     - shapes on layers 1 and 2 only
+     - exit 1, ``no metal layer of the ASAP7 map``
+   * - ``gds_image``
+     - ``truncated``
+     - a GDS cut inside a shape
+     - exit 1, ``Unexpected end of file``
+   * - ``gds_image``
+     - ``unknown_layer``
+     - ``layers=M10``
+     - exit 1, ``no layer named M10``
+   * - ``gds_image``
+     - ``absent_layer``
+     - ``layers=M9`` on a GDS without M9
+     - exit 1, ``no metal layer of the ASAP7 map``
+
+Known misses
+~~~~~~~~~~~~
+
+Four cases are bad inputs that a script still passes. The runner prints
+each as ``MISS`` and does not fail on it. When a script is changed to fail
+on one of them, the runner fails on that case until you move it to the
+failing cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - case
+     - bad input
+     - what the script does
+   * - ``clock_regions``
+     - ``no_end_nets``
+     - a DEF that ends after its last net, without ``END NETS`` and
+       ``END DESIGN``
+     - reads to the end of the file and reports both taps, exit 0
+   * - ``clock_regions``
+     - ``cut_table``
+     - a timing table cut after its first ``sink`` row, without its
+       ``end`` row
+     - reports one register at ``clk_top_tap_0`` and nothing of
+       ``clk_stage_tap_1``, exit 0
+   * - ``scan_input_cone``
+     - ``assign_load``
+     - an ``assign`` that joins ``scan_in[3]`` to the ``D`` pin of the
+       chain 2 head
+     - skips the ``assign`` and passes, because ``scan_in[3]`` seems to
+       reach its own chain head alone
+   * - ``gds_image``
+     - ``boundary_only``
+     - a GDS with the boundary and no metal layer
+     - draws the boundary alone, exit 0
+
+Scripts without cases
+~~~~~~~~~~~~~~~~~~~~~
+
+These scripts, and these parts of the covered ones, have no case in
+``tests/cases/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - reason
+   * - ``tools/flat_timing.tcl``, ``tools/clock_insertion.tcl``,
+       ``tools/flat_session.tcl``
+     - They need OpenSTA and the final netlists and SPEF of both levels.
+       Their runs on bad inputs are listed under *Runs of the scripts*.
+   * - ``tools/floorplan_measure.tcl``
+     - It needs OpenROAD and the final databases of both levels. Its run on
+       a bad input is listed under *Runs of the scripts*.
+   * - ``tools/check_floorplan.tcl``
+     - It needs OpenROAD and the placed tile database, and runs in
+       ``ci-flow``.
+   * - ``tools/ir_solve.tcl``
+     - It is a solve step in OpenROAD on a grid database rather than a
+       check.
+   * - ``tools/exp2_table.py``
+     - It reads no input and writes ``rtl/abt_exp2_table.sv``. Its one
+       stop, an entry within 0.004 of a rounding tie, cannot be reached
+       without changing the table's formula.
+   * - ``tools/fourstate.py``, passing run
+     - The simulation of the whole RTL takes about a minute. You run it
+       with ``make check-fourstate``.
+   * - ``tools/scan_shift.py``, build and shift
+     - A passing run needs the kit's Liberty and a Verilator build of a
+       netlist, which takes minutes. No case reaches the reading of the
+       trace or the judgement of the chains.
+   * - ``tools/bumps.py --toml``
+     - No case rewrites a sign-off configuration.

@@ -2,10 +2,14 @@
 
 SIGNOFF_JOBS ?= 4
 
-.PHONY: test check-cluster-function check-tile-function
+.PHONY: test check-tool-cases check-cluster-function check-tile-function
 
-test: check-cluster-function check-tile-function ci-flow
+test: check-tool-cases check-cluster-function check-tile-function ci-flow
 	@echo "test: every check passed"
+
+# input cases of the own scripts
+check-tool-cases:
+	tests/run_cases.sh
 
 # function checks of each level
 check-cluster-function:

@@ -1,0 +1,30 @@
+module abt_tile (clk,
+    rb_req,
+    rb_ack,
+    scan_in,
+    scan_out);
+ input clk;
+ input rb_req;
+ output rb_ack;
+ input [1:0] scan_in;
+ output [1:0] scan_out;
+
+ wire net1;
+ wire net2;
+ wire net3;
+ wire \u_regs.req_q ;
+
+ TAPCELL_ASAP7_75t_R TAP_0 ();
+ FILLERxp5_ASAP7_75t_R FILLER_0_1 ();
+ DECAPx2_ASAP7_75t_R DECAP_0_2 ();
+ BUFx2_ASAP7_75t_SL input1 (.A(rb_req),
+    .Y(net1));
+ INVx1_ASAP7_75t_SL _101_ (.A(net1),
+    .Y(net2));
+ NAND2xp33_ASAP7_75t_L _102_ (.A(net2),
+    .B(\u_regs.req_q ),
+    .Y(net3));
+ SDFHx1_ASAP7_75t_R \u_regs.req_q$_DFF_P_  (.CLK(clk),
+    .D(net3),
+    .SE(scan_in[1]),
+    .SI(scan_in[0]),
