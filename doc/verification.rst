@@ -751,7 +751,16 @@ need the ASAP7 kit.
    * - ``clock_regions``
      - ``truncated``
      - a DEF cut inside ``NETS``, which loses one tap
-     - exit 1, ``registers reach no tap``
+     - exit 1, ``ends inside its NETS section``
+   * - ``clock_regions``
+     - ``no_end_nets``
+     - a DEF that ends after its last net, without ``END NETS`` and
+       ``END DESIGN``
+     - exit 1, ``ends inside its NETS section``
+   * - ``clock_regions``
+     - ``cut_table``
+     - a timing table cut after its first ``sink`` row
+     - exit 1, ``registers under the taps have no arrival``
    * - ``clock_regions``
      - ``no_tap``
      - a register whose clock net has no driver
@@ -980,10 +989,11 @@ need the ASAP7 kit.
 Known misses
 ~~~~~~~~~~~~
 
-Four cases are bad inputs that a script still passes. The runner prints
+Two cases are bad inputs that a script still passes. The runner prints
 each as ``MISS`` and does not fail on it. When a script is changed to fail
 on one of them, the runner fails on that case until you move it to the
-failing cases.
+failing cases. ``clock_regions`` passed two more (a DEF without ``END
+NETS`` and a timing table cut short), and now fails on both.
 
 .. list-table::
    :header-rows: 1
@@ -992,17 +1002,6 @@ failing cases.
      - case
      - bad input
      - what the script does
-   * - ``clock_regions``
-     - ``no_end_nets``
-     - a DEF that ends after its last net, without ``END NETS`` and
-       ``END DESIGN``
-     - reads to the end of the file and reports both taps, exit 0
-   * - ``clock_regions``
-     - ``cut_table``
-     - a timing table cut after its first ``sink`` row, without its
-       ``end`` row
-     - reports one register at ``clk_top_tap_0`` and nothing of
-       ``clk_stage_tap_1``, exit 0
    * - ``scan_input_cone``
      - ``assign_load``
      - an ``assign`` that joins ``scan_in[3]`` to the ``D`` pin of the

@@ -88,14 +88,14 @@ tool=clock_regions
 folder=$cases/$tool
 run_case pass layout "clk_top_tap_0 2 registers" "$python" tools/$tool.py "$folder/layout.def" "$folder/timing.tsv"
 run_case fail no_nets "no nets in" "$python" tools/$tool.py "$folder/no_nets.def" "$folder/timing.tsv"
-run_case fail truncated "first u_stage1.data_q[3]" "$python" tools/$tool.py "$folder/truncated.def" "$folder/timing.tsv"
+run_case fail truncated "ends inside its NETS section" "$python" tools/$tool.py "$folder/truncated.def" "$folder/timing.tsv"
 run_case fail no_tap "first u_top_regs.run_q" "$python" tools/$tool.py "$folder/no_tap.def" "$folder/timing.tsv"
 run_case fail no_sinks "no sink of clk" "$python" tools/$tool.py "$folder/layout.def" "$folder/no_sinks.tsv"
 run_case fail bad_arrival "ValueError" "$python" tools/$tool.py "$folder/layout.def" "$folder/bad_arrival.tsv"
 run_case fail short_row "IndexError" "$python" tools/$tool.py "$folder/layout.def" "$folder/short_row.tsv"
 run_case fail missing "FileNotFoundError" "$python" tools/$tool.py "$folder/layout.def" "$scratch/absent.tsv"
-run_case miss no_end_nets "clk_top_tap_0 2 registers" "$python" tools/$tool.py "$folder/no_end_nets.def" "$folder/timing.tsv"
-run_case miss cut_table "clk_top_tap_0 1 registers" "$python" tools/$tool.py "$folder/layout.def" "$folder/cut_table.tsv"
+run_case fail no_end_nets "ends inside its NETS section" "$python" tools/$tool.py "$folder/no_end_nets.def" "$folder/timing.tsv"
+run_case fail cut_table "registers under the taps have no arrival" "$python" tools/$tool.py "$folder/layout.def" "$folder/cut_table.tsv"
 
 # IR map
 tool=ir_map

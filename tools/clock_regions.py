@@ -6,8 +6,9 @@ Traces each top register's clock pin in the sign-off run's layout DEF back
 through the clock buffers to its tap (clk_top_tap_N, clk_stage_tap_N), and
 prints the count, mean, least and greatest arrival of each tap's registers
 from the sign-off run's timing table (its 'sink' rows of clk). It fails when
-a file is missing, when the table has no sink of clk, or when a register
-reaches no tap.
+a file is missing or ends inside its nets, when the table has no sink of
+clk, when a register reaches no tap, or when a register under a tap has no
+arrival in the table.
 """
 
 import collections
@@ -26,6 +27,7 @@ def read_def(path):
                 section = "nets"
                 continue
             if line.startswith("END NETS"):
+                section = "end"
                 break
             if section != "nets":
                 continue
@@ -42,6 +44,8 @@ def read_def(path):
                 net = None
     if not nets:
         sys.exit(f"clock_regions: no nets in {path}")
+    if section != "end":
+        sys.exit(f"clock_regions: {path} ends inside its NETS section")
     return nets
 
 
@@ -51,12 +55,15 @@ def main():
     nets = read_def(sys.argv[1])
     driver = {}
     input_net = {}
+    clocked = set()
     for net, pins in nets.items():
         for inst, pin in pins:
             if pin in ("Y", "GCLK"):
                 driver[net] = inst
             elif pin in ("A", "CLK"):
                 input_net.setdefault(inst, net)
+                if pin == "CLK":
+                    clocked.add(inst)
     arrivals = {}
     with open(sys.argv[2]) as table:
         for line in table:
@@ -98,6 +105,13 @@ def main():
             groups[tap].append(arrival * 1000)
     if lost:
         sys.exit(f"clock_regions: {len(lost)} registers reach no tap, first {lost[0]}")
+
+    # every register under a tap needs its arrival
+    drivers = set(driver.values())
+    unmeasured = sorted(f"{inst}/CLK" for inst in clocked if inst not in drivers and
+                        f"{inst}/CLK" not in arrivals and tap_of(input_net.get(inst)) is not None)
+    if unmeasured:
+        sys.exit(f"clock_regions: {len(unmeasured)} registers under the taps have no arrival, first {unmeasured[0]}")
     for tap in sorted(groups):
         values = groups[tap]
         print(f"clock_regions: {tap} {len(values)} registers, mean {statistics.mean(values):.1f} ps, "
