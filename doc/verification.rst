@@ -902,6 +902,11 @@ need the ASAP7 kit.
      - ``missing``
      - a top netlist that does not exist
      - exit 1, ``cannot read``
+   * - ``scan_input_cone``
+     - ``assign_load``
+     - an ``assign`` that joins ``scan_in[3]`` to the ``D`` pin of the
+       chain 2 head
+     - exit 1, ``among them assign scan_tap = scan_in[3]``
    * - ``fourstate``
      - ``no_tools``
      - an empty ``PATH``
@@ -985,33 +990,22 @@ need the ASAP7 kit.
      - ``absent_layer``
      - ``layers=M9`` on a GDS without M9
      - exit 1, ``no metal layer of the ASAP7 map``
+   * - ``gds_image``
+     - ``boundary_only``
+     - a GDS with the boundary and no metal layer
+     - exit 1, ``no shape on any metal layer drawn``
 
 Known misses
 ~~~~~~~~~~~~
 
-Two cases are bad inputs that a script still passes. The runner prints
-each as ``MISS`` and does not fail on it. When a script is changed to fail
-on one of them, the runner fails on that case until you move it to the
-failing cases. ``clock_regions`` passed two more (a DEF without ``END
-NETS`` and a timing table cut short), and now fails on both.
-
-.. list-table::
-   :header-rows: 1
-
-   * - script
-     - case
-     - bad input
-     - what the script does
-   * - ``scan_input_cone``
-     - ``assign_load``
-     - an ``assign`` that joins ``scan_in[3]`` to the ``D`` pin of the
-       chain 2 head
-     - skips the ``assign`` and passes, because ``scan_in[3]`` seems to
-       reach its own chain head alone
-   * - ``gds_image``
-     - ``boundary_only``
-     - a GDS with the boundary and no metal layer
-     - draws the boundary alone, exit 0
+No known miss remains. ``clock_regions``, ``scan_input_cone`` and
+``gds_image`` each passed bad inputs before and now fail on them:
+``clock_regions`` on a DEF without ``END NETS`` and on a timing table cut
+short, ``scan_input_cone`` on ``assign_load`` and ``gds_image`` on
+``boundary_only``. A bad input that a script is found to pass can be added
+with the outcome ``miss``. The runner prints it as ``MISS`` and does not
+fail on it, and once the script fails on that input, the runner fails until
+you move the case to the failing cases.
 
 Scripts without cases
 ~~~~~~~~~~~~~~~~~~~~~

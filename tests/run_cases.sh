@@ -141,7 +141,7 @@ run_case fail open_input "tile: found scan_in bits" "$python" tools/$tool.py --t
 run_case fail truncated "no module abt_tile" "$python" tools/$tool.py --tile "$folder/truncated.v" --cluster "$folder/cluster.v"
 run_case fail seven_tiles "cluster: found scan_in bits" "$python" tools/$tool.py --tile "$folder/tile.v" --cluster "$folder/seven_tiles.v"
 run_case fail missing "FAIL cannot read" "$python" tools/$tool.py --tile "$folder/tile.v" --cluster "$scratch/absent.v"
-run_case miss assign_load "scan_input_cone: PASS" "$python" tools/$tool.py --tile "$folder/assign_load.v" --cluster "$folder/cluster.v"
+run_case fail assign_load "among them assign scan_tap = scan_in[3]" "$python" tools/$tool.py --tile "$folder/assign_load.v" --cluster "$folder/cluster.v"
 
 # four-state simulation, stopped before the simulation itself
 tool=fourstate
@@ -183,7 +183,7 @@ run_case fail no_metal "no metal layer of the ASAP7 map" "${klayout[@]}" -rd gds
 run_case fail truncated "Unexpected end of file" "${klayout[@]}" -rd gds="$folder/truncated.gds.txt" -rd out="$scratch/metal.png"
 run_case fail unknown_layer "no layer named M10" "${klayout[@]}" -rd gds="$folder/metal.gds.txt" -rd out="$scratch/metal.png" -rd layers=M10
 run_case fail absent_layer "no metal layer of the ASAP7 map" "${klayout[@]}" -rd gds="$folder/metal.gds.txt" -rd out="$scratch/metal.png" -rd layers=M9
-run_case miss boundary_only "gds_image: wrote" "${klayout[@]}" -rd gds="$folder/boundary_only.gds.txt" -rd out="$scratch/metal.png"
+run_case fail boundary_only "no shape on any metal layer drawn" "${klayout[@]}" -rd gds="$folder/boundary_only.gds.txt" -rd out="$scratch/metal.png"
 
 # every case file must be read by a case
 for file in "$cases"/*/*; do

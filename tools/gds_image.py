@@ -6,7 +6,8 @@ klayout -b -r tools/gds_image.py -rd gds=FILE -rd out=FILE.png [-rd width=1600]
 Draws M1 to M9 of the ASAP7 layer map (GDS layer 19 is M1, 20 to 90 in steps
 of 10 are M2 to M9, 100 is the boundary) in fixed colours, with the whole top
 cell in view, or only the layers named (the boundary is always drawn). It
-fails when the file holds none of them, or when a name is no layer here.
+fails when the file holds none of them, when none of the metal layers drawn
+holds a shape, or when a name is no layer here.
 """
 
 import sys
@@ -47,6 +48,7 @@ def main():
     cellview = view.cellview(0)
     layout = cellview.layout()
     drawn = 0
+    with_shapes = 0
     for name, layer, datatype, colour in LAYERS:
         if wanted is not None and name != "boundary" and name not in wanted:
             continue
@@ -62,8 +64,13 @@ def main():
         props.transparent = False
         view.insert_layer(view.end_layers(), props)
         drawn += 1
+        if name != "boundary" and not cellview.cell.begin_shapes_rec(index).at_end():
+            with_shapes += 1
     if drawn == 0 or (wanted is not None and drawn == 1):
         print(f"gds_image: FAIL no metal layer of the ASAP7 map in {gds}")
+        sys.exit(1)
+    if with_shapes == 0:
+        print(f"gds_image: FAIL no shape on any metal layer drawn from {gds}")
         sys.exit(1)
     view.max_hier()
     view.zoom_fit()

@@ -5,8 +5,11 @@ python3 tools/scan_input_cone.py [--tile FILE] [--cluster FILE]
 Follows each scan_in port of the tile and of the cluster through cells with
 one input and one load (buffers and inverters) and passes only where every
 port ends on exactly one pin: the SI pin of a scan flop, or at the cluster
-also a tile's scan_in pin. The func mode's setup exception on the scan
-inputs rests on this.
+also a tile's scan_in pin. An assign of one bit to another is followed like
+a buffer and counts as a load. The check fails on a net that it cannot
+follow: one named in any other assign (a bus, a concatenation or a
+constant), or one that an assign drives besides its own driver. The func
+mode's setup exception on the scan inputs rests on this.
 """
 
 import argparse
@@ -15,6 +18,7 @@ import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "H", "L", "GCLK"}
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+BIT = re.compile(r"\\\S+|[A-Za-z_][\w$]*(\[\d+\])?")
 
 
 def fail(message):
@@ -54,7 +58,23 @@ def read_netlist(path, top):
                     loads.setdefault(net, []).append((cell, name, pin_name))
     if count == 0:
         fail(f"no instances in {top} of {path}")
-    return loads, outputs
+
+    # assigns
+    buses = set()
+    for names in re.findall(r"\b(?:input|output|inout|wire)\s*\[[^\]]*\]\s*([^;]*);", body):
+        buses.update(name.strip() for name in names.split(","))
+    driven = {}
+    opaque = {}
+    for left, right in re.findall(r"\n\s*assign\s+([^;]*?)\s*=\s*([^;]*?)\s*;", body):
+        statement = f"assign {left} = {right}"
+        if all(BIT.fullmatch(side) and side not in buses for side in (left, right)):
+            loads.setdefault(right, []).append(("assign", statement, "="))
+            outputs[statement] = left
+            driven[left] = statement
+            continue
+        for word in re.findall(r"\\\S+|[A-Za-z_][\w$]*", f"{left} {right}"):
+            opaque.setdefault(word, statement)
+    return loads, outputs, driven, opaque
 
 
 def port_names(loads):
@@ -67,19 +87,29 @@ def port_names(loads):
 
 
 def check(level, path, top, width, endpoints):
-    loads, outputs = read_netlist(path, top)
+    loads, outputs, driven, opaque = read_netlist(path, top)
     ports = port_names(loads)
     if sorted(ports) != list(range(width)):
         fail(f"{level}: found scan_in bits {sorted(ports)[:4]}... ({len(ports)}), not 0 to {width - 1}")
     ends = {}
     for index in range(width):
         net = ports[index]
+        cell = None
         for _ in range(64):
+            # Fail on a net that an assign drives besides its own driver,
+            # because the loads of the assign's source are then its loads too.
+            base = re.sub(r"\s*\[\d+\]$", "", net)
+            if base in opaque or cell != "assign" and net in driven:
+                statement = opaque.get(base) or driven[net]
+                fail(f"{level}: scan_in[{index}] cannot be followed through {statement} on net {net}")
             reached = loads.get(net, [])
+            statements = [name for cell, name, _ in reached if cell == "assign"]
+            if len(reached) > 1 and statements:
+                fail(f"{level}: scan_in[{index}] reaches {len(reached)} loads on net {net}, among them {statements[0]}")
             if len(reached) != 1:
                 fail(f"{level}: scan_in[{index}] reaches {len(reached)} pins on net {net}")
             cell, name, pin = reached[0]
-            if PASS_THROUGH.match(cell) and name in outputs:
+            if (PASS_THROUGH.match(cell) or cell == "assign") and name in outputs:
                 net = outputs[name]
                 continue
             if not endpoints(cell, pin):
