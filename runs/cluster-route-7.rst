@@ -172,5 +172,5 @@ and wrote the final database at 03:17. The GDS was written at 03:18.
      - 0
 
 ``cluster-route-7.png`` is the final GDS drawn by ``tools/gds_image.py`` on
-M2 to M7. The scan inputs show as M3 (green) columns in the south
-channels, now in three segments each.
+M2 to M7. The scan nets show as M3 (green) columns in the
+channels.
