@@ -522,20 +522,54 @@ outline, so the plan was checked again against the new figures.
      - medium
      - The placement stage adds two buffers to each scan input, at a third
        and at two thirds of the way up its channel, so that no channel wire
-       is longer than about 77 um. Tried on a placed copy only.
-     - not yet built; ``runs/cluster-route-6.rst`` holds the finding
+       is longer than about 77 um. The whole run of that route finds no
+       pin over the slew limit (71 on the last route).
+     - ``runs/cluster-route-6.rst`` (finding); ``runs/cluster-route-7.rst``
+       and whole run ``runs/signoff-9.rst``
    * - T28
      - The clock tree stage pads the tile columns and the top's register
-       regions on estimated wires, at about 50 ps a trunk stage, where the
-       extraction gives about 40 ps. The far taps, with the fewest pads,
-       come early on the routed top: the register regions at 800.2, 770.1,
-       756.7 and 740.5 ps against the stage's 796.7 to 806.4 ps, and the far
-       column's tile pins at 408 ps against 435 to 448 ps. The port
-       registers' skew misses its limit (60.3 ps against 53.3 ps) and three
-       port paths miss hold or removal by up to 7.2 ps.
+       regions on estimated wires. On the extraction, the estimate had
+       taken the trunk slower and the large western region's tree faster
+       than they route. In the flow's late arrivals at SS the regions came
+       at 855.9, 823.1, 808.0 and 790.8 ps from west to east, against
+       805.6, 806.4, 796.7 and 805.2 ps estimated, and sign-off's table
+       (the midpoint of early and late) shows the same pattern at 800.2,
+       770.1, 756.7 and 740.5 ps. Sign-off holds each port register within
+       53.3 ps of the mean arrival of all the top's registers, and the
+       eastern region's came 60.3 ps early.
      - medium
-     - Not fixed. Padding the regions again in the ECO on extracted
-       arrivals was tried in a session of its own, where the flow's timing
-       read the registers about 50 ps later than sign-off, so it is not in
-       the flow.
-     - ``runs/signoff-8.rst`` (``tools/clock_regions.py``)
+     - The ECO pads each register region whose mean lies more than 25 ps
+       below the mean of all registers under the taps, in front of its tap,
+       on the route stage's extraction (``flow/cluster/region_pads.tcl``).
+       On the route of ``runs/cluster-route-7.rst`` this took one pad at
+       region 2 and two at region 3. Sign-off then read the regions at
+       797.5, 771.4, 779.4 and 776.0 ps, the earliest register 34.1 ps
+       under the mean of all registers, and the port skew passes.
+     - ``runs/cluster-route-7.rst``; whole run ``runs/signoff-9.rst``
+   * - T29
+     - The port budgets count from the register nearest the mean clock
+       arrival, which the constraints choose when they are read. The ECO
+       and the swap stage read the constraints before the extraction, so
+       they chose a spine stage register that sits 20 ps later than
+       sign-off's choice on the same route. The ECO read hold at
+       ``opnd_data[254]`` as +12.6 ps where sign-off read -7.2 ps, and
+       repaired none of the three port misses.
+     - medium
+     - The ECO and the swap stage read the extraction first, then the
+       constraints, then the extraction again for the port loads. On the
+       last route the ECO then read -6.8 ps at ``opnd_data[254]`` and
+       -3.7 ps at FF at ``drain_ready`` (sign-off -7.2 and -6.0 ps). On
+       the new route, the ECO's and sign-off's worst slacks agree (setup
+       +10.0 ps at SS, hold +6.0 ps at FF), and every hold check passes.
+     - ``runs/cluster-route-7.rst``; whole run ``runs/signoff-9.rst``
+   * - T30
+     - In ``shift``, ``scan_mode`` bypasses the register port's reset
+       synchroniser too, and ``reg_rst_n`` is timed against ``reg_clk``
+       with no hold exception. The flow's reset repair covered ``rst_n``
+       alone, and removal missed by 5.6 ps at
+       ``u_test_control/u_host_reset_sync``.
+     - low
+     - The reset repair times ``reg_rst_n`` as ``shift`` does as well. The
+       clock tree stage reads -9.9 ps before its repair and +33.6 ps
+       after it, and removal passes at sign-off.
+     - ``runs/cluster-route-7.rst``; whole run ``runs/signoff-9.rst``

@@ -7,10 +7,8 @@ four around a horizontal spine, and it runs from one core clock at
 937.5 MHz. The die carries 32 clusters. What the cluster does at its ports
 and registers is specified in the interface specification.
 
-The cluster is not signed off. The figures below come from the second-pass
-layouts (flow ``e46234e``), whose routes were stopped after the router's
-first iteration, and each names the run that made it. The open items are
-listed at the end.
+The cluster is not signed off. Each figure below names the run that made
+it, and the open items are listed at the end.
 
 Pins
 ----
@@ -103,7 +101,7 @@ clusters' links are balanced to it. The cluster misses it today:
    * - figure at SS
      - limit or share
      - second pass
-     - latest route
+     - route before the latest
    * - insertion, ``clk`` to every flop and SRAM
      - 595 ps
      - 728.0 to 972.9 ps
@@ -127,10 +125,11 @@ clusters' links are balanced to it. The cluster misses it today:
 
 The second-pass figures come from ``make check-clock-insertion`` (flat, on
 both levels' final netlists and sign-off SPEF files, 195,669 sinks), as the
-run record *Sign-off runs of the second pass* gives them. The latest-route
+run record *Sign-off runs of the second pass* gives them. The right-hand
 figures come from the same check on the layout of the run record *Cluster
 whole run on the route with the scan nets along the channels*, which is
-not signed off. The run record *Cluster clock insertion, the attempts*
+not signed off. The check has not run on the latest route, whose clock
+tree differs only by three pads in front of two register taps. The run record *Cluster clock insertion, the attempts*
 lists every attempt and the cause of the miss. Do not balance the chip's tree to either, because the
 links to the neighbouring clusters assume 595 ps. The port budgets below
 count from the mean clock arrival at the cluster's own registers, so they
@@ -302,16 +301,17 @@ drop in the package and the bumps is not in these figures.
      - run
    * - tile, M6 pins to cells
      - 0.7% (4.4 mV)
-     - 4.06 mV (0.65%), worst rail
-     - *Sign-off runs of the second pass*
+     - 4.06 mV (0.64%), worst rail
+     - *Tile whole run on the second ECO's database: SIGNOFF PASS*
    * - top, bumps to the tile pins and the top's cells
      - 1.7% (10.7 mV)
-     - 6.70 mV (1.06%) on ``VDD``, 6.51 mV (1.03%) on ``VSS``, at 748.38 mW
-     - *Cluster whole run on the route with the scan nets along the channels*
+     - 6.76 mV (1.07%) on ``VDD``, 6.33 mV (1.01%) on ``VSS``, at 748.33 mW
+     - *Cluster whole run on the route with the regions padded on
+       extraction*
 
-The cluster drew 764 mW in that top run, with each tile taken at its planned
-93 mW, which is about 1.2 A a rail and 11 mA a bump at 0.63 V. Both IR
-figures are estimates (see Estimates).
+The cluster drew 748 mW in that top run, with each tile taken at 91 mW,
+which is about 1.2 A a rail and 11 mA a bump at 0.63 V. Both IR figures are
+estimates (see Estimates).
 
 Views
 -----
@@ -411,11 +411,11 @@ views and figures rest on them and are estimates:
 
 ``abt_cluster.gds`` holds the SRAM cells empty, because the kit has no
 layout for them. These figures also rest on abstracts and are estimates:
-the cluster's IR drop, with each tile as a 93 mW current source, and the
-cluster's own timing, which reads the tile through its Liberty view and
-leaves out the paths inside it. The cluster was placed and routed on the
-tile's early abstract from its clock tree database, which differs from the
-final abstract in 12 items.
+the cluster's IR drop, with each tile as a 91 mW current source (the
+tile's signed-off 86.5 mW plus 5%), and the cluster's own timing, which
+reads the tile through its Liberty view and leaves out the paths inside
+it. The cluster is placed and routed on the tile's final abstract and
+timing views.
 
 Timing the cluster flat
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -446,27 +446,18 @@ bear on integration:
    * - clock insertion and skew
      - 692.7 to 910.8 ps and 218.1 ps against 595 and 100 ps
      - *Cluster clock insertion, the attempts*
-   * - port skew of ``clk``
-     - 60.3 ps against 53.3 ps: the east port registers (drain) are
-       clocked about 44 ps before the west ones (mask and operand streams)
-     - *Cluster whole run on the route with the scan nets along the channels*
-   * - port hold and removal
-     - hold -7.2 ps at SS from ``opnd_data[254]`` and -6.0 ps at FF from
-       ``drain_ready``, removal -5.6 ps in ``shift`` from ``reg_rst_n``;
-       setup passes everywhere
-     - *Cluster whole run on the route with the scan nets along the channels*
-   * - slew on the scan inputs
-     - 71 pins over 320 ps, up to 453.4 ps, where each scan input climbs
-       its channel on M3 to its mouth buffer
-     - *Cluster whole run on the route with the scan nets along the channels*
    * - flat timing
-     - ``func`` at SS: setup -23.0 ps (a chain tail to ``scan_out[59]``),
-       hold -51.0 ps (``opnd_data[254]``); ``func`` at FF: hold -2.0 ps;
-       ``shift`` at SS: hold -24.8 ps
-     - *Cluster whole run on the route with the scan nets along the channels*
+     - ``func`` at SS: setup -4.4 ps (a chain tail to ``scan_out[10]``),
+       hold -33.5 ps (``mask_data[11]``, whose budget the flat session
+       counts from a register at 695.0 ps, where sign-off's reference
+       sits at 795.2 ps); ``shift`` at SS: hold -6.8 ps
+     - *Cluster whole run on the route with the regions padded on
+       extraction*
 
-Routing, DRC, LVS, IR, every port's buffer and the build on the tile's
-final abstract pass in that run.
+In that run, every item of the timing, clock and electrical checks passes
+(setup +10.0 ps at SS, hold +6.0 ps at FF, port skew of ``clk`` 27.2 ps
+against 53.3 ps at SS, no pin over the slew limit), as do routing, DRC,
+LVS, IR and every port's buffer.
 
 ``make views`` has run as a trial on the second-pass databases, with the
 tile's and the cluster's stages kept as they were. It has not yet run from

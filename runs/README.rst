@@ -422,6 +422,24 @@ not taken.
      - 0
      - passes
      - 56,642 die, 24,555 cell area
+   * - ``signoff-9``, cluster whole run on the route with the regions padded on extraction
+     - cluster
+     - sign-off, SIGNOFF FAIL only on the stale rows of slack, clocks and electrical (every item passes); mutants open
+     - +10.0
+     - 0
+     - 6.0 at FF
+     - -
+     - 0 in the judged rules
+     - 550,000 die
+   * - ``cluster-route-7``, scan risers, regions padded in the ECO, constraints read after the extraction
+     - cluster
+     - ECO route to 0 router violations after iteration 9, swap stage, GDS
+     - +10.0 (flow's timing); broadcast +10.0, ``scan_out`` +23.2
+     - 0
+     - 14.0 at SS, 6.0 at FF
+     - 0
+     - -
+     - 550,000 die
    * - ``signoff-8``, cluster whole run on the route with the scan nets along the channels
      - cluster
      - sign-off, SIGNOFF FAIL on the stale drc row and port skew (clocks); slack, electrical and mutants open

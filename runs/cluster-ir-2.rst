@@ -98,3 +98,13 @@ from that run's voltage files by ``make ir-maps``. On the VDD map the
 worst drop lies over the east column, beside the spine. Scaled as above,
 1.25 times the power gives 8.38 mV (1.33%) on VDD and 8.14 mV (1.29%) on
 VSS.
+
+On the route with the regions padded on extraction
+--------------------------------------------------
+
+The whole run of ``runs/signoff-9.rst`` (same grid and tile abstract) read
+6.76 mV (1.07%) on VDD and 6.33 mV (1.01%) on VSS at 748.33 mW. The
+after-maps are now drawn from that run's voltage files by ``make ir-maps``.
+The VDD map's worst drop again lies in the east column beside the spine.
+Scaled as above, 1.25 times the power gives 8.45 mV (1.34%) on VDD and
+7.91 mV (1.26%) on VSS.

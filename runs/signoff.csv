@@ -2,20 +2,20 @@ name,figure,value
 cluster,bench_cycles,18979
 cluster,bench_lanes,32
 cluster,bench_pair_cycles,2048
-cluster,cell_area_um2,7371.24
+cluster,cell_area_um2,7361.53
 cluster,core_area_um2,546286
 cluster,die_area_um2,550000
 cluster,excepted_endpoints,482
 cluster,exceptions,11
-cluster,hold_slack_ns,-0.007168
+cluster,hold_slack_ns,0.006034
 cluster,lane_cycles_per_pair,65536
 cluster,max_delays_ns,1.06667
 cluster,period_ns,1.06667
-cluster,power_mw,748.38
-cluster,setup_slack_ns,0.004504
+cluster,power_mw,748.329
+cluster,setup_slack_ns,0.009982
 cluster,synth_cells,43067
 cluster,timed_endpoints,40039
-cluster,wire_length_um,1.05998e+06
+cluster,wire_length_um,1.0601e+06
 tile,bench_cycles,18979
 tile,bench_lanes,32
 tile,bench_pair_cycles,2048

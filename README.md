@@ -9,7 +9,7 @@ end of every pass. The cluster is eight placed copies of one hardened tile
 (`abt_tile`: two key blocks, 32 lanes, 8 SRAM macros) around a top in a
 horizontal spine (`abt_cluster`), in ASAP7 at 937.5 MHz.
 
-![Routed cluster with its eight tiles, M2 to M7](runs/cluster-route-6.png)
+![Routed cluster with its eight tiles, M2 to M7](runs/cluster-route-7.png)
 
 The tile is signed off: its whole `signoff run` on the make chain's final
 database says **SIGNOFF PASS** (28 checks pass, none open), with setup
@@ -17,15 +17,18 @@ database says **SIGNOFF PASS** (28 checks pass, none open), with setup
 slew 48.0 ps at TT, IR 0.644%, and DRC, LVS and routing clean
 (`runs/signoff-6.rst`, commit `1044f4f`). The cluster, and so the design
 as a whole, is **not signed off**. Its latest whole run
-(`runs/signoff-8.rst`, layout of flow `dd6042c`) passes setup in both
-modes at every corner, DRC, LVS, routing, IR (1.06%) and the level check,
-and four checks miss: `slack` (hold and removal at three ports, by at
-most 7.2 ps), `clocks` (the port skew of `clk`, 60.3 ps against 53.3 ps),
-`electrical` (71 pins over the slew limit on the scan inputs' way up the
-channels) and `mutants` (`tool:`). Its verdict was SIGNOFF FAIL, on
-`clocks` and on the stale `drc` row, which has since been removed. The flat clock insertion (692.7 to 910.8 ps against 595 ps)
-is open as well (`runs/clock-insertion.rst`). Every miss is listed in
-`signoff/pending`. The RTL is frozen at `ec25f85` (`doc/plan.rst`, RTL
+(`runs/signoff-9.rst`, layout of flow `50bfd9c`) passes setup, hold and
+removal in both modes at every corner (setup +10.0 ps at SS, hold +6.0 ps
+at FF), the port skew, every pin's slew, DRC, LVS, routing, IR (1.07%) and
+the level check. 25 checks pass, and every item of `slack`, `clocks` and
+`electrical` passes too. Its verdict was SIGNOFF FAIL only because those
+three checks' pending rows no longer matched a miss ("nothing fails under
+the pending row"), and those rows have since been removed. One check stays open for a
+reason in the tool: `mutants` (`tool:`, below). Two of the project's own
+checks miss as well: the flat clock insertion (692.7 to 910.8 ps against
+595 ps, on the last route, `runs/clock-insertion.rst`) and flat timing
+(`func` at SS: setup -4.4 ps, hold -33.5 ps). Every miss is listed
+in `signoff/pending`. The RTL is frozen at `ec25f85` (`doc/plan.rst`, RTL
 freeze).
 
 ## Results
@@ -34,7 +37,7 @@ freeze).
 |---|---|---|---|
 | tile setup slack, SS, `func` | -53 ps at placement, 0 at sign-off | +4.2 ps at SS, passes at every corner in both modes; +2.7 ps after the first ECO, -5.5 ps on the second pass | `runs/signoff-6.rst`, whole run of the make chain at `1044f4f` (database of `dfb9823`) |
 | tile hold slack, FF | 0 | +3.1 ps at FF, +10.4 ps at TT, +21.0 ps at SS; -9.6 ps after the first ECO, -16.0 ps (117 endpoints) before any ECO | `runs/signoff-6.rst`, whole run of the make chain at `1044f4f` |
-| cluster top setup slack, SS, `func` | as the tile | sign-off: setup passes in both modes at every corner (+4.5 ps), the broadcast and the scan outputs included; hold misses by 7.2 ps at SS (`opnd_data[254]`) and 6.0 ps at FF (`drain_ready`), removal by 5.6 ps in `shift` (`reg_rst_n`), 2 endpoints each, with the port skew of `clk` over its limit (last run: setup -29.2 ps on the broadcast and -37.8 ps at `scan_out[27]`, every hold passing; second pass: setup -91.2 ps, hold -57.0 ps at FF, removal -132.2 ps) | `runs/signoff-8.rst`, whole run at `dd6042c`; `runs/signoff-7.rst` |
+| cluster top setup and hold slack | as the tile | sign-off: setup +10.0 ps at SS, hold +6.0 ps at FF and +11.4 ps at SS, removal passing, in both modes at every corner (last run: hold -7.2 ps at SS at `opnd_data[254]`, -6.0 ps at FF at `drain_ready`, removal -5.6 ps in `shift` at `reg_rst_n`; second pass: setup -91.2 ps, hold -57.0 ps at FF, removal -132.2 ps) | `runs/signoff-9.rst`, whole run of the flow at `50bfd9c`; `runs/signoff-8.rst` |
 | die area | tile at most 56,700 um2, cluster at most 550,000 um2 | tile 260.928 x 217.080 um (56,642 um2), cluster 1,100 x 500 um (550,000 um2) | floorplan logs of the second pass (`make tile-floorplan`, `make cluster-floorplan`) |
 | sustained rate, `pair_cycles * lanes` | at most 65,536 | 2,048 x 32 = 65,536 | bench `+test=workload`, `signoff run --only bench` at `9c90b4f` |
 | dispatch latency | at most 6 cycles | 6 (DISPATCH 5) | top unit bench at `2702754`; 5 before the broadcaster's launch register |
@@ -42,17 +45,17 @@ freeze).
 | top cells | 36,000 locked (54,000 allowed in synthesis) | 43,075 synthesised | `make cluster-synth` at `97c2429` |
 | SLVT share of instances | at most 35% | 28.8% of the tile and 27.8% of the top (second-pass final netlists) | `make check-slvt-share` on the second pass |
 | static IR drop per rail, tile | 0.7% | 4.06 mV (0.644%) on VDD and 3.17 mV (0.503%) on VSS at SS, the `ir` check's own load (86.5 mW); 3.01 mV on VDD (0.48%) and 3.26 mV on VSS (0.52%) in the first pass | `runs/signoff-6.rst`, `runs/signoff-1.rst` |
-| static IR drop, top share at power-virus power, sign-off | 1.7% | 6.70 mV on VDD (1.06%) and 6.51 mV on VSS (1.03%) at 748.38 mW, each tile at 91.0 mW (its signed-off 86.5 mW plus 5%); 1.33% and 1.29% at 1.25 times that power (scaled); 1.93% and 1.83% on the second pass | `runs/signoff-8.rst`, `runs/cluster-ir-2.rst` |
-| DRC and LVS, routed GDS | no marker, no short | both pass at both levels: the cluster has no marker in the judged rules and no router violation, from 6 markers of M6.W.3 on the last run and 4,042 markers in 24 rules with 1,320 shorts on the second pass | tile `runs/signoff-6.rst`; cluster `runs/signoff-8.rst` |
-| clock insertion and skew, cluster pin to every flop and SRAM | 595 ps, 100 ps | flat at SS: 692.7 to 910.8 ps, skew 218.1 ps; tile pins at 408.0 to 448.0 ps, up to 427.2 ps inside the tiles, top registers at 781.6 to 910.8 ps; four attempts, the best 711.3 to 874.0 ps with 162.8 ps (second pass 728.0 to 972.9 ps, 245.0 ps). Clock-pin slew passes at both levels; the port skew of `clk` misses at the cluster (60.3 ps against 53.3 ps) | `make check-clock-insertion` on the netlists and SPEF of `runs/signoff-8.rst`; `runs/clock-insertion.rst` |
+| static IR drop, top share at power-virus power, sign-off | 1.7% | 6.76 mV on VDD (1.07%) and 6.33 mV on VSS (1.01%) at 748.33 mW, each tile at 91.0 mW (its signed-off 86.5 mW plus 5%); 1.34% and 1.26% at 1.25 times that power (scaled); 1.93% and 1.83% on the second pass | `runs/signoff-9.rst`, `runs/cluster-ir-2.rst` |
+| DRC and LVS, routed GDS | no marker, no short | both pass at both levels: the cluster has no marker in the judged rules and no router violation, from 4,042 markers in 24 rules with 1,320 shorts on the second pass | tile `runs/signoff-6.rst`; cluster `runs/signoff-9.rst` |
+| clock insertion and skew, cluster pin to every flop and SRAM | 595 ps, 100 ps | flat at SS on the last route: 692.7 to 910.8 ps, skew 218.1 ps; tile pins at 408.0 to 448.0 ps, up to 427.2 ps inside the tiles, top registers at 781.6 to 910.8 ps; four attempts, the best 711.3 to 874.0 ps with 162.8 ps (second pass 728.0 to 972.9 ps, 245.0 ps); not run on the latest route. Sign-off's clock checks pass at the cluster: port skew of `clk` 27.2 ps at SS (37.0 ps at worst) against 53.3 ps, clock-pin slew 52.9 ps at TT | `make check-clock-insertion` on the netlists and SPEF of `runs/signoff-8.rst`; `runs/clock-insertion.rst`; `runs/signoff-9.rst` |
 | mutants caught | 26 of 30, 14 of 20 in control | cluster 25 of 30 and 16 of 20, the five survivors change no output (proofs on their modules); tile 26 of 30 and 16 of 20 | `runs/signoff-2.rst`, Verification guide, Mutants |
 | coverage of the RTL | 90% of lines and of branches | both levels pass | `runs/signoff-2.rst` |
 | scan chains flushed, final netlists | every chain | tile 16 of 16 (1,461 to 1,462 flops, chained by clock branch); cluster 136 of 136 (top 8 of 1,068 to 1,069) | `make check-scan-tile`, `make check-scan-cluster` on the second pass |
-| flat timing across both levels | 0 | `func` at SS: setup -23.0 ps (`u_tile3`'s chain tail to `scan_out[59]`), hold -51.0 ps (`opnd_data[254]`); `func` at FF: setup +190.5 ps, hold -2.0 ps; `shift` at SS: setup +576.6 ps, hold -24.8 ps; `shift` at FF: setup +754.7 ps, hold -2.8 ps (`reg_rst_n` to the host reset synchroniser) (last route: `func` at SS setup -48.3 ps, hold +2.4 ps) | `make check-flat-timing` sessions on the netlists and SPEF of `runs/signoff-8.rst` |
+| flat timing across both levels | 0 | `func` at SS: setup -4.4 ps (`u_tile0`'s chain tail to `scan_out[10]`), hold -33.5 ps (`mask_data[11]`, counted from a reference at 695.0 ps where sign-off's is at 795.2 ps); `shift` at SS: setup +573.0 ps, hold -6.8 ps; FF_FIGURES (last route: `func` at SS setup -23.0 ps, hold -51.0 ps) | `make flat-timing-func-SS` and the others on the netlists and SPEF of `runs/signoff-9.rst` |
 
 One item is open for a reason in the tool: sign-off's `mutants` check
 cannot decide the cluster's five surviving mutants, at its patience of 4 or
-with signoff 1.6d at the configuration's own (last tried at `5332b0c`, 643 s), because its equivalence proof
+with signoff 1.6d at the configuration's own (last tried at `b5b68a2`, 709 s at 4 jobs, and in the whole run of `runs/signoff-9.rst`), because its equivalence proof
 gives up at this size. The project's own k-induction proofs on the
 survivors' modules stand in for it (`doc/verification.rst`, Mutants), and
 the row stays in `signoff/pending`.
@@ -62,7 +65,9 @@ any grid change: `runs/tile-ir-vdd-before.png`, `runs/tile-ir-vss-before.png`
 `runs/cluster-ir-vdd-before.png` and `runs/cluster-ir-vss-before.png`
 (`make ir-maps`). The tile's maps from its signed-off run, drawn by the same
 script: `runs/tile-ir-vdd-after.png` and `runs/tile-ir-vss-after.png`
-(`runs/signoff-6.rst`). The cluster's maps of its latest whole run (`runs/signoff-8.rst`) are `runs/cluster-ir-vdd-after.png` and `runs/cluster-ir-vss-after.png` (`runs/cluster-ir-2.rst`).
+(`runs/signoff-6.rst`). The cluster's maps of its latest whole run
+(`runs/signoff-9.rst`) are `runs/cluster-ir-vdd-after.png` and
+`runs/cluster-ir-vss-after.png` (`runs/cluster-ir-2.rst`).
 
 The open items, each with its figure and reason, are listed in
 `signoff/pending`.
@@ -84,8 +89,8 @@ Each change was judged at the stage named, short of a whole run of the cluster w
 
 | change | judged at | record |
 |---|---|---|
+| two more buffers on each scan input's way up its channel; the register regions padded in the ECO on the route's extraction to within 25 ps of the mean of all registers; the ECO's and swap stage's constraints read after the extraction; the reset repair extended to `reg_rst_n` | whole run of that route: every item of `slack`, `clocks` and `electrical` passes (hold +6.0 ps at FF, port skew 27.2 ps, no slew pin), with DRC, LVS, routing and IR | `runs/cluster-route-7.rst`, `runs/signoff-9.rst` |
 | each tile's scan net buffered at the mouth of its channel, the placer's buffers on it taken off; `reg_clk` kept 0.3 um clear of the register pins; the trunk's rule at three times each layer's minimum width; the ECO's slew repaired again on estimated wires | whole run of that route: setup passes everywhere (from -29.2 ps), DRC clean (from 6 markers), 0 router violations; new misses: 71 slew pins on the scan inputs, port skew, hold at three ports | `runs/cluster-route-6.rst`, `runs/signoff-8.rst` |
-| two more buffers on each scan input's way up its channel | placed copy only; not built | `runs/cluster-route-6.rst` |
 | the top's stream pins spread 100 um either side of the clock pin, each port buffer at its pin; the route stage stops after iteration 2 and the ECO routes the top to the end | whole run of the ECO's route: routing, LVS, IR, clocks and levels pass; 2 router violations at the `reg_clk` pin | `runs/cluster-route-5.rst`, `runs/signoff-7.rst` |
 | threshold-voltage swaps on the top's routed ECO database | flow's timing on a copy of the ECO's database: broadcast -29.2 to +10.0 ps, slew pins 13 to 8; not yet in a whole run | `runs/cluster-route-5.rst` |
 | the tile routed one router iteration at a time, with 14-cell clips while violations are dense | whole run of the route stage's database: routing, DRC, LVS and setup pass | `runs/tile-route-6.rst`, `runs/signoff-4.rst` |
@@ -105,13 +110,16 @@ Each change was judged at the stage named, short of a whole run of the cluster w
 The project needs the tools of this machine image: the `signoff` command,
 which is the project's sign-off (only its SIGNOFF PASS signs the design off),
 OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform,
-Yosys with `read_slang`, Verilator 5, Python 3, and the Debian package
-`rumur` for the protocol models.
+Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3,
+and the Debian package `rumur` for the protocol models.
 
 The test command is `make test`. It runs the lock, design and bench checks of
 both levels and the coverage and mutants of the cluster bench through
 `signoff`, the tile's flow through placement with the floorplan and scan
-check, and `signoff run --early` on both levels. `.ci/run` calls it.
+check, `signoff run --early` on both levels, and the project's check scripts
+on the bad and good inputs in `tests/cases/` (`make check-tool-cases`).
+`.ci/run` calls it. Every test input is written for this project, so there
+is no `tests/fixtures/`.
 
 | command | what it does |
 |---|---|
