@@ -128,8 +128,10 @@ both levels' final netlists and sign-off SPEF files, 195,669 sinks), as the
 run record *Sign-off runs of the second pass* gives them. The right-hand
 figures come from the same check on the layout of the run record *Cluster
 whole run on the route with the scan nets along the channels*, which is
-not signed off. The check has not run on the latest route, whose clock
-tree differs only by three pads in front of two register taps. The run record *Cluster clock insertion, the attempts*
+not signed off. On the latest route the same check reads 693.5 to
+913.5 ps with 220.0 ps of skew, the tile pins at 408.9 to 447.7 ps and
+the top registers at 813.6 to 913.5 ps (*Cluster whole run on the route
+with the regions padded on extraction*). The run record *Cluster clock insertion, the attempts*
 lists every attempt and the cause of the miss. Do not balance the chip's tree to either, because the
 links to the neighbouring clusters assume 595 ps. The port budgets below
 count from the mean clock arrival at the cluster's own registers, so they
@@ -444,7 +446,8 @@ bear on integration:
      - figure
      - run
    * - clock insertion and skew
-     - 692.7 to 910.8 ps and 218.1 ps against 595 and 100 ps
+     - 693.5 to 913.5 ps and 220.0 ps against 595 and 100 ps, on the
+       latest route
      - *Cluster clock insertion, the attempts*
    * - flat timing
      - ``func`` at SS: setup -4.4 ps (a chain tail to ``scan_out[10]``),

@@ -123,3 +123,49 @@ The mean of all 8,470 registers on ``clk`` is 795.2 ps.
    * - earliest register, below the mean of all registers
      - 731.7 ps, 60.5 ps
      - 761.1 ps, 34.1 ps
+
+Confirmation of the three checks
+--------------------------------
+
+With the three rows removed, ``signoff run signoff/cluster.toml -j 8
+--only slack,clocks,electrical --out build/signoff/cluster-confirm9`` on
+the same layout (05:08 to 05:15) passed all three. Its verdict is
+PARTIAL, since it ran 3 of the checks:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 206 s
+   PASS  slack        39 of 39 items passed, 206 s
+   PASS  clocks       16 of 16 items passed, 539 s
+   figures: period_ns=1.0667 setup_slack_ns=0.009982 hold_slack_ns=0.006034
+
+Flat checks on the same netlists and parasitics
+-----------------------------------------------
+
+The project's own flat sessions read the run's layout netlists and SPEF
+files with the tile's of ``runs/signoff-6.rst``. The sessions at SS ran
+beside the run's last 40 minutes, one at a time, and those at FF after it,
+with 2 threads each:
+
+.. code-block:: text
+
+   flat_timing: FAIL func SS final: setup WNS -4.4 ps TNS -7.9 ps, hold WNS -33.5 ps TNS -5702.7 ps
+   flat_timing: FAIL shift SS final: setup WNS 573.0 ps TNS 0.0 ps, hold WNS -6.8 ps TNS -158.3 ps
+   flat_timing: PASS func FF final: setup WNS 192.2 ps TNS 0.0 ps, hold WNS 1.9 ps TNS 0.0 ps
+   flat_timing: PASS shift FF final: setup WNS 753.0 ps TNS 0.0 ps, hold WNS 6.0 ps TNS 0.0 ps
+   clock_insertion: top registers 8469, 813.6 to 913.5 ps
+   clock_insertion: FAIL SS final: insertion 693.5 to 913.5 ps (limit 595), skew 220.0 ps (limit 100) over 195669 sinks
+
+The worst setup path at SS runs from ``u_tile0``'s chain tail to
+``scan_out[10]``. The worst hold path at SS enters at ``mask_data[11]`` and
+ends at ``u_mask_decoder/beat_data_q[11]``. The flat session counts its
+input budget from a register at 695.0 ps, where sign-off's reference sits
+at 795.2 ps: flat, the mean clock arrival is taken over every register of
+the cluster, the tiles' included, and the tiles' registers are clocked
+earlier than the top's. Sign-off reads the same path with positive slack.
+Whether the port budgets of a flat cluster should count from the top's
+registers alone has not been settled, so the flat row stays open.
+
+The clock insertion barely moved from the route before (692.7 to 910.8 ps,
+218.1 ps): the pads moved two eastern register regions by about 25 to
+35 ps, and the tile pins stay at 408.9 to 447.7 ps.
