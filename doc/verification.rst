@@ -495,6 +495,17 @@ tile's netlist under each of the eight instances, reads the top's SPEF and
 the tile's SPEF once for each instance with ``read_spef -path``, and fails
 unless ``report_parasitic_annotation`` finds every driver annotated. The
 cluster SDC is read with ``SIGNOFF_MODE`` set and ``::clock_tree_built`` at 1.
+Its two port references (``at_mean_arrival clk`` and ``reg_clk``) are
+taken over the top's registers only: the session reads the SDC's text, puts
+its own ``flat_reference`` in place of each call, and fails unless it finds
+exactly two. The port budgets count from the mean clock arrival at the
+cluster level's own registers, which the cluster's sign-off and hand-off
+SDC see with the tiles as timing views. Linked flat, the tiles' 187,072
+registers (23,384 in each) would pull that mean about 100 ps earlier (695.0 ps against
+795.2 ps at SS on the netlists of *Cluster whole run on the route with the
+regions padded on extraction*), and with it every input's hold and every
+output's setup. The session prints each reference, the top registers' mean
+and the mean over every register.
 Because the SRAMs sit inside the tiles, the session adds the 10% cell derate
 on the three SRAM views that only the tile's SDC sets. Clocks are propagated.
 You choose the mode and corner with ``FLAT_MODE`` and ``FLAT_CORNER``, and
@@ -706,10 +717,10 @@ and insertion with extracted parasitics and a built clock tree.
 Input cases of the scripts
 --------------------------
 
-``make check-tool-cases`` runs the Python scripts of ``tools/`` on small
-inputs in ``tests/cases/``, one folder for each script. It is part of
-``make test``, takes about 15 seconds on one CPU and reads nothing from
-``build/``. Each case gives one script its input files and must end with
+``make check-tool-cases`` runs the Python scripts of ``tools/`` and the
+flat timing script on small inputs in ``tests/cases/``, one folder for
+each script. It is part of ``make test``, takes about a minute on one CPU
+and reads nothing from ``build/``. Each case gives one script its input files and must end with
 the expected exit status and print the expected part of a message. A bad
 input must end with a non-zero status, and a good input, where a script has
 one, with status 0, so that you see the script both pass and fail. A Python
@@ -720,8 +731,8 @@ the exception. Every input was written for this project, so there is no
 ``tests/run_cases.sh`` prints one line for each case and ends with
 ``run_cases: PASS``. Outputs go to a scratch folder that is removed at the
 end, and KLayout runs with its ``HOME`` there. The runner itself fails
-when ``python3``, ``klayout``, ``yosys``, ``iverilog``, ``vvp`` or
-``verilator`` is not installed, when a script or a case folder is missing,
+when ``python3``, ``klayout``, ``yosys``, ``iverilog``, ``vvp``,
+``verilator`` or ``sta`` is not installed, when ``FLOW_HOME`` is not set, when a script or a case folder is missing,
 when a case folder is empty or belongs to no script, when a file in
 ``tests/cases/`` is read by no case, and when a case runs for more than 60
 seconds.
@@ -731,6 +742,13 @@ The cases of ``fourstate`` and ``scan_shift`` stop before the simulation.
 ``--timeout 0``, which stops their first ``yosys`` call. The scan cases set
 ``FLOW_HOME`` to a scratch kit of 15 empty Liberty files, so they do not
 need the ASAP7 kit.
+
+The ``flat_timing`` cases link a small ``abt_cluster`` of eight
+one-register tiles and one register of the top, with the kit's SS Liberty
+from ``FLOW_HOME`` and hand-written SPEF of both levels. The tiles'
+registers sit behind two clock buffers, so their clock arrives later than
+the top register's, and the mean over all nine registers (137.4 ps) lies
+far from the top's (53.3 ps).
 
 .. list-table::
    :header-rows: 1
@@ -994,6 +1012,37 @@ need the ASAP7 kit.
      - ``boundary_only``
      - a GDS with the boundary and no metal layer
      - exit 1, ``no shape on any metal layer drawn``
+   * - ``flat_timing``
+     - ``references``
+     - the small cluster in ``shift`` at SS with its SPEF, and an SDC with
+       two ``at_mean_arrival`` references and 60 ps of input hold budget
+     - exit 0, both references on ``t/CLK`` at 53.3 ps, the top's mean,
+       against 137.4 ps over all nine registers
+   * - ``flat_timing``
+     - ``hold_miss``
+     - the same with no input hold budget
+     - exit 1, ``FAIL shift SS final: ... hold WNS -38.6 ps``
+   * - ``flat_timing``
+     - ``one_reference``
+     - an SDC with one ``at_mean_arrival`` call
+     - exit 1, ``expected two at_mean_arrival references``
+   * - ``flat_timing``
+     - ``no_top_register``
+     - a cluster whose only registers are inside the tiles
+     - exit 1, ``no register of the top has an arrival of clk``
+   * - ``flat_timing``
+     - ``missing``
+     - a tile SPEF that does not exist
+     - exit 1, ``missing``
+   * - ``flat_timing``
+     - ``no_flow_home``
+     - ``FLOW_HOME`` unset
+     - exit 1, ``FLOW_HOME is not set``
+   * - ``flat_timing``
+     - ``placed``
+     - the small cluster with ``FLAT_STAGE=placed``, ideal clocks and no
+       SPEF
+     - exit 0, ``flat_timing: PASS shift SS placed``
 
 Known misses
 ~~~~~~~~~~~~
@@ -1018,10 +1067,10 @@ These scripts, and these parts of the covered ones, have no case in
 
    * - script
      - reason
-   * - ``tools/flat_timing.tcl``, ``tools/clock_insertion.tcl``,
-       ``tools/flat_session.tcl``
-     - They need OpenSTA and the final netlists and SPEF of both levels.
-       Their runs on bad inputs are listed under *Runs of the scripts*.
+   * - ``tools/clock_insertion.tcl``, and the parasitic annotation check
+       of ``tools/flat_session.tcl`` on nets across a tile's edge
+     - They need the final netlists and SPEF of both levels. Their runs on
+       bad inputs are listed under *Runs of the scripts*.
    * - ``tools/floorplan_measure.tcl``
      - It needs OpenROAD and the final databases of both levels. Its run on
        a bad input is listed under *Runs of the scripts*.

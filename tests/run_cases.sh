@@ -11,6 +11,7 @@ cd "$(dirname "${BASH_SOURCE[0]}")/.."
 
 cases=tests/cases
 scripts=(clock_regions ir_map bumps slvt_share scan_input_cone fourstate scan_shift gds_image)
+tcl_scripts=(flat_timing)
 case_timeout=60
 count=0
 misses=()
@@ -23,7 +24,7 @@ stop() {
 }
 
 # programs, scripts and case folders
-for program in klayout yosys iverilog vvp verilator; do
+for program in klayout yosys iverilog vvp verilator sta; do
     command -v "$program" > /dev/null || stop "$program is not installed"
 done
 python=$(python3 -c 'import sys; print(sys.executable)')
@@ -32,10 +33,15 @@ for script in "${scripts[@]}"; do
     [ -d "$cases/$script" ] || stop "$cases/$script is missing"
     [ -n "$(ls -A "$cases/$script")" ] || stop "$cases/$script holds no case"
 done
+for script in "${tcl_scripts[@]}"; do
+    [ -f "tools/$script.tcl" ] || stop "tools/$script.tcl is missing"
+    [ -d "$cases/$script" ] || stop "$cases/$script is missing"
+done
 for folder in "$cases"/*/; do
     folder=${folder%/}
-    [[ " ${scripts[*]} " == *" ${folder##*/} "* ]] || stop "$folder belongs to no script"
+    [[ " ${scripts[*]} ${tcl_scripts[*]} " == *" ${folder##*/} "* ]] || stop "$folder belongs to no script"
 done
+[ -n "${FLOW_HOME:-}" ] || stop "FLOW_HOME is not set, so the flat timing cases have no Liberty"
 
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
@@ -184,6 +190,33 @@ run_case fail truncated "Unexpected end of file" "${klayout[@]}" -rd gds="$folde
 run_case fail unknown_layer "no layer named M10" "${klayout[@]}" -rd gds="$folder/metal.gds.txt" -rd out="$scratch/metal.png" -rd layers=M10
 run_case fail absent_layer "no metal layer of the ASAP7 map" "${klayout[@]}" -rd gds="$folder/metal.gds.txt" -rd out="$scratch/metal.png" -rd layers=M9
 run_case fail boundary_only "no shape on any metal layer drawn" "${klayout[@]}" -rd gds="$folder/boundary_only.gds.txt" -rd out="$scratch/metal.png"
+
+# Flat timing on a small cluster of eight one-register tiles, whose
+# registers are clocked later than the top's one register. The port
+# budgets must count from the top's register.
+tool=flat_timing
+folder=$cases/$tool
+flat=(timeout 120 sta -threads 1 -no_init -no_splash -exit tools/$tool.tcl)
+flat_case() {
+    local outcome=$1 name=$2 fragment=$3 cluster=$4 sdc=$5
+    shift 5
+    run_case "$outcome" "$name" "$fragment" env FLAT_MODE=shift TILE_NETLIST="$folder/tile.v" \
+        CLUSTER_NETLIST="$cluster" TILE_SPEF="$folder/tile.spef" CLUSTER_SPEF="$folder/cluster.spef" \
+        FLAT_SDC="$sdc" "$@" "${flat[@]}"
+}
+flat_case pass references "clk port reference t/CLK at 53.3 ps, nearest the mean 53.3 ps of 1 top registers (137.4 ps over all 9)" \
+    "$folder/cluster.v" "$folder/two_references.sdc"
+flat_case fail hold_miss "FAIL shift SS final: setup WNS 378.0 ps TNS 0.0 ps, hold WNS -38.6 ps" \
+    "$folder/cluster.v" "$folder/hold_miss.sdc"
+flat_case fail one_reference "expected two at_mean_arrival references" "$folder/cluster.v" "$folder/one_reference.sdc"
+flat_case fail no_top_register "no register of the top has an arrival of clk" \
+    "$folder/no_top_register.v" "$folder/two_references.sdc"
+flat_case fail missing "missing $scratch/absent.spef" "$folder/cluster.v" "$folder/two_references.sdc" \
+    TILE_SPEF="$scratch/absent.spef"
+run_case fail no_flow_home "FLOW_HOME is not set" env -u FLOW_HOME FLAT_MODE=shift TILE_NETLIST="$folder/tile.v" \
+    CLUSTER_NETLIST="$folder/cluster.v" TILE_SPEF="$folder/tile.spef" CLUSTER_SPEF="$folder/cluster.spef" \
+    FLAT_SDC="$folder/two_references.sdc" "${flat[@]}"
+flat_case pass placed "flat_timing: PASS shift SS placed" "$folder/cluster.v" "$folder/two_references.sdc" FLAT_STAGE=placed
 
 # every case file must be read by a case
 for file in "$cases"/*/*; do

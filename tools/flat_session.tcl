@@ -116,7 +116,57 @@ set ::env(SIGNOFF_MODE) $mode
 if {$stage eq "final"} {
     set ::clock_tree_built 1
 }
-if {[catch {source $sdc} message]} {
+# The port budgets count from the mean clock arrival at the cluster level's
+# own registers, as the cluster is timed with its tiles as timing views. A
+# flat session sees the tiles' registers too, whose mean lies about 100 ps
+# earlier, so the constraints' two reference choices are taken over the top's
+# registers here.
+proc flat_reference {clock} {
+    if {!$::clock_tree_built} {
+        return [list -clock $clock]
+    }
+    set_propagated_clock [get_clocks $clock]
+    set top {}
+    set every {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            continue
+        }
+        set name [get_full_name $pin]
+        lappend every $arrival
+        if {![regexp {^u_tile[0-7]/} $name]} {
+            lappend top [list $name $arrival $pin]
+        }
+    }
+    if {[llength $top] == 0} {
+        flat_fail "no register of the top has an arrival of $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $top {lindex $entry 1}]] / double([llength $top])}]
+    set every_mean [expr {[tcl::mathop::+ {*}$every] / double([llength $every])}]
+    set ranked [lsort -real -index 0 [lsort -index 1 [lmap entry $top {
+        list [expr {abs([lindex $entry 1] - $mean)}] {*}$entry
+    }]]]
+    lassign [lindex $ranked 0] off name arrival pin
+    puts [format "%s: %s port reference %s at %.1f ps, nearest the mean %.1f ps of %d top registers (%.1f ps over all %d)" \
+        $::flat_name $clock $name $arrival $mean [llength $top] $every_mean [llength $every]]
+    return [list -clock $clock -reference_pin $pin]
+}
+if {[catch {
+    set sdc_file [open $sdc]
+    set sdc_text [read $sdc_file]
+    close $sdc_file
+} message]} {
+    flat_fail "cannot read $sdc: $message"
+}
+set references [regsub -all {\[at_mean_arrival (\w+)\]} $sdc_text {[flat_reference \1]} sdc_text]
+if {$references != 2} {
+    flat_fail "expected two at_mean_arrival references in $sdc, found $references"
+}
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+if {[catch {uplevel #0 $sdc_text} message]} {
     flat_fail "cannot read $sdc: $message"
 }
 set sram_cells [get_lib_cells -quiet [lmap name $sram_names {string cat */ $name}]]
