@@ -51,7 +51,7 @@ freeze).
 | mutants caught | 26 of 30, 14 of 20 in control | cluster 25 of 30 and 16 of 20, the five survivors change no output (proofs on their modules); tile 26 of 30 and 16 of 20 | `runs/signoff-2.rst`, Verification guide, Mutants |
 | coverage of the RTL | 90% of lines and of branches | both levels pass | `runs/signoff-2.rst` |
 | scan chains flushed, final netlists | every chain | tile 16 of 16 (1,461 to 1,462 flops, chained by clock branch); cluster 136 of 136 (top 8 of 1,068 to 1,069) | `make check-scan-tile`, `make check-scan-cluster` on the second pass |
-| flat timing across both levels | 0 | `func` at SS: setup -4.4 ps (`u_tile0`'s chain tail to `scan_out[10]`), hold -33.5 ps (`mask_data[11]`, counted from a reference at 695.0 ps where sign-off's is at 795.2 ps); `shift` at SS: setup +573.0 ps, hold -6.8 ps; `func` and `shift` at FF pass (hold +1.9 ps and +6.0 ps) (last route: `func` at SS setup -23.0 ps, hold -51.0 ps) | `make flat-timing-func-SS` and the others on the netlists and SPEF of `runs/signoff-9.rst` |
+| flat timing across both levels | 0 | `func` at SS: setup -4.4 ps (`u_tile0`'s chain tail to `scan_out[10]`), hold -33.5 ps (`mask_data[11]`, counted from a reference at 695.0 ps where sign-off's is at 795.2 ps); `shift` at SS: setup +573.0 ps, hold -6.8 ps; `func` and `shift` at FF pass (hold +1.9 ps and +6.0 ps) (last route: `func` at SS setup -23.0 ps, hold -51.0 ps). The session now counts the port budgets from the top's registers, as the cluster level does, and has not been run on a layout since | `make flat-timing-func-SS` and the others on the netlists and SPEF of `runs/signoff-9.rst` at `89488ca`; reference change `665c828` |
 
 One item is open for a reason in the tool: sign-off's `mutants` check
 cannot decide the cluster's five surviving mutants, at its patience of 4 or
