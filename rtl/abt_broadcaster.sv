@@ -45,9 +45,10 @@ module abt_broadcaster (
     localparam int KEY_BEATS = 128;
     localparam int QUERY_BEATS = 68;
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         HEAD,
         SEND,
+        FORWARD,
         DROP,
         STOP
     } state_t;
@@ -273,23 +274,30 @@ module abt_broadcaster (
                     state_next = STOP;
                 end
             end
+            // Send a begun packet to its end, also after a stop, because
+            // its tiles have taken the header. A packet whose last beat is
+            // misplaced goes on up to opnd_last, and the tiles drop it.
             SEND: begin
-                if (beat_valid_q) begin
-                    if (halt) begin
-                        consume = 1'b1;
-                        state_next = drop_state;
-                    end else if (beat_last_q != (remaining_q == 8'd1)) begin
-                        consume = 1'b1;
+                if (beat_valid_q & data_clear) begin
+                    consume = 1'b1;
+                    send = 1'b1;
+                    send_target = target_q;
+                    send_first = first_data_q;
+                    if (beat_last_q != (remaining_q == 8'd1)) begin
                         header_error_now = 1'b1;
-                        state_next = drop_state;
-                    end else if (data_clear) begin
-                        consume = 1'b1;
-                        send = 1'b1;
-                        send_target = target_q;
-                        send_first = first_data_q;
-                        if (beat_last_q) begin
-                            state_next = HEAD;
-                        end
+                        state_next = beat_last_q ? STOP : FORWARD;
+                    end else if (beat_last_q) begin
+                        state_next = halt ? STOP : HEAD;
+                    end
+                end
+            end
+            FORWARD: begin
+                if (beat_valid_q & data_clear) begin
+                    consume = 1'b1;
+                    send = 1'b1;
+                    send_target = target_q;
+                    if (beat_last_q) begin
+                        state_next = STOP;
                     end
                 end
             end
@@ -326,7 +334,8 @@ module abt_broadcaster (
             in_hold_q <= in_hold_next;
             in_done_q <= consume & beat_last_q;
             in_ready_q <= run & !in_valid_next & !in_hold_next
-                        & ((state_next == DROP) | (!halt & (state_next != STOP)));
+                        & ((state_next == SEND) | (state_next == FORWARD) | (state_next == DROP)
+                           | (!halt & (state_next != STOP)));
         end
     end
 

@@ -179,11 +179,11 @@ module abt_tile_regs #(
         end
     end
 
-    // hold the accumulator address
+    // Keep the accumulator address through a core reset, because the bridge
+    // repeats or delays an access that the reset meets, and that access must
+    // reach the same word.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            mem_address <= '0;
-        end else if (simple_access & request_write & (request_index == MEM_ADDR)) begin
+        if (simple_access & request_write & (request_index == MEM_ADDR)) begin
             mem_address <= request_data[11:0];
         end
     end
