@@ -20,11 +20,10 @@ set_clock_uncertainty -setup 32 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
 
 # scan shift
-# Shift holds both test controls high. scan_en stays free in func, because
-# scan capture runs at the functional clock and the flow must repair the
-# shift paths' hold.
+# Shift holds scan_mode high and times scan_en as a port at the 10 ns shift
+# period, the switch between shift and capture included. scan_en stays free
+# in func too, so that the flow repairs hold on both kinds of path.
 if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports scan_mode]
 } else {
     # scan_mode only bypasses the reset synchronisers, and the functional

@@ -15,12 +15,9 @@ if {$mode eq "shift"} {
 set_clock_uncertainty -setup 32 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# scan shift
-# Shift holds scan_en high. In func it stays free, because scan capture runs
-# at the functional clock and the flow must repair the shift paths' hold.
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-}
+# Scan enable is a port like any other here. Shift times its changes at the
+# 10 ns shift period, the switch between shift and capture included, and
+# the flow repairs hold on both the shift and the functional paths.
 
 # on-chip variation
 set_timing_derate -early 0.95
