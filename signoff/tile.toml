@@ -41,8 +41,14 @@ output_pct = [0.0, 60.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The power virus is averaged only while all eight tiles compute, between
+# the latest first retirement and the earliest last retirement that the
+# workload run prints. The key loads before and the drain after leave the
+# lanes idle.
 [power]
 workload = "test=workload,seed=1"
+from_ns = "all_busy_from_ns"
+to_ns = "all_busy_to_ns"
 
 # Scan flops replace the synthesised flops in the floorplan, and the chains
 # are stitched after global placement.
