@@ -276,11 +276,13 @@ outline, so the plan was checked again against the new figures.
        ``scan_en`` to the clock gates' test enables.
      - medium
      - Sign-off's ``func`` mode of each level reads a second SDC that holds
-       ``scan_en`` at 0, as functional operation does; ``shift`` holds it at
-       1. Its transitions between shift and capture are timed in no mode,
-       and the flow still repairs hold from it.
+       ``scan_en`` at 0, as functional operation does. ``shift`` times
+       ``scan_en`` as an input with the shift budget at 10 ns, which checks
+       its switch between shift and capture, and the flow repairs hold from
+       it at the functional period.
      - the cluster's first whole run (``runs/signoff-1.rst``); the tile's
-       second pass, setup -5.5 ps at SS in ``func`` (``runs/signoff-2.rst``)
+       second pass, setup -5.5 ps at SS in ``func`` (``runs/signoff-2.rst``);
+       the ``shift`` timing of ``scan_en`` has no whole run yet
    * - T9
      - The tile's sign-off reached 88.8% of lines, 87.0% of branches and 23
        of 30 mutants, because its bench entry listed the workload run alone.

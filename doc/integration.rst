@@ -173,7 +173,7 @@ port limits, which sign-off holds them to.
      - asynchronous, bounded to one core period inside, no hold check
      - 3,000 ps
 
-The two modes hold the test controls by case analysis:
+The two modes set the test controls as follows:
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +187,10 @@ The two modes hold the test controls by case analysis:
      - 0
      - functional operation and the capture cycle
    * - ``shift``
+     - free, timed as an input at 10 ns
      - 1
-     - 1
-     - scan shift at 100 MHz, both clocks in phase
+     - scan shift at 100 MHz, both clocks in phase, and the switch of
+       ``scan_en`` between shift and capture
 
 The clock uncertainty is 32 ps for setup and 8 ps for hold on ``clk``, and
 120 ps for setup on ``reg_clk`` in ``func``. Paths between ``clk`` and
@@ -261,8 +262,11 @@ The scan flop ``SDFH`` has only an inverted output, so every flop inverts
 and a chain of odd length returns its input inverted. To shift, hold
 ``rst_n`` and ``reg_rst_n`` high, ``scan_mode`` and ``scan_en`` high, and run
 ``clk`` and ``reg_clk`` in phase at 10 ns. A chain is flushed after its
-length in cycles. For capture, lower ``scan_en`` and give one functional
-clock edge. Note that no sign-off mode times a capture cycle with
+length in cycles. For capture, lower ``scan_en`` no later than 3,000 ps
+after a ``clk`` edge (its shift budget), and give the first capture edge
+at least 10 ns after that edge. The ``shift`` mode times exactly this. The
+capture cycles can then run at the functional period, which ``func`` times
+with ``scan_en`` at 0. Note that no sign-off mode times a capture cycle with
 ``scan_mode`` high.
 
 ``tools/scan_shift.py`` simulates the shift of every chain on the final

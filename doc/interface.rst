@@ -83,7 +83,8 @@ synchronous to ``reg_clk``, and the two resets.
      - 1
      - in
      - north
-     - register port clock, 250 MHz, asynchronous to ``clk``
+     - register port clock, 250 MHz, asynchronous to ``clk``; it may stop
+       while no register access is open
    * - ``reg_rst_n``
      - 1
      - in
@@ -146,7 +147,8 @@ A pass is one run of the algorithm over one set of key blocks. It contains:
 Each list and packet carries a pass bit. The cluster keeps a current pass bit,
 which is 0 after a core reset and toggles when a drain ends. A list or packet
 whose pass bit differs from the current one waits, with ready low, until the
-drain of the current pass has ended. You can therefore send the next pass's
+drain of the current pass has ended. On the operand stream the cluster takes
+its header and at most one more beat first. You can therefore send the next pass's
 key loads and lists as early as you like. The pass bit tells only the current
 pass from the next one, so a pass must hold a list: otherwise the packets of
 the pass after it would look current. An end of pass with no list before it
@@ -312,7 +314,7 @@ Errors
 
 A header fails its format check when its kind is not one of those above for
 its stream, a field that must be zero is not, or bits ``[63:56]`` are not
-``0xA5``. A list also fails when its count is 0, when its query index is not
+``0xA5``. A list also fails when its count is 0 or above 16, when its query index is not
 above that of the previous list of the pass, or when ``mask_last`` does not
 fall on its last beat. A packet also fails when ``opnd_last`` does not fall on
 its last beat. A query packet that the broadcaster takes but no queue head
@@ -324,9 +326,21 @@ cannot be seen by the cluster, and the drain then never starts.
 
 On any of these the cluster sets the matching sticky bit in ``STATUS``,
 accepts and drops the beats of the faulty list or packet up to its last beat,
-and then stops: ``mask_ready`` and ``opnd_ready`` stay low until a core reset.
-Tiles finish the pairs that they hold, but no drain starts. This keeps one
-lost packet from silently misrouting every later pair.
+and then stops. After the stop, the other stream takes at most the rest of
+one list or packet, the one that it has begun or whose header the cluster
+holds, and then its ready stays low too. Both readies stay low until a core
+reset. Tiles finish the pairs that they hold, but no new drain starts, and a
+drain already under way completes and ends its pass. This keeps one lost
+packet from silently misrouting every later pair.
+
+A key-block load or query packet that the cluster has begun to send to its
+tiles when it stops is still sent to its last beat, so its tiles take it
+whole and compute its pairs. A packet whose ``opnd_last`` does not fall on
+its last beat may already have its header at the tiles. The cluster then
+passes its beats to those tiles up to the beat with ``opnd_last``, and each
+of them drops the packet, frees its operand buffer and sets its broadcast
+error (tile ``STATUS[6]``, shown in the top's ``STATUS[23:16]``). Once the
+operand stream has delivered that packet, every tile therefore ends not busy.
 
 Register port
 -------------
@@ -339,8 +353,9 @@ start once ``reg_ack`` is low. Addresses are byte addresses of 32-bit words,
 with ``reg_addr[1:0]`` zero. The top registers ignore ``reg_addr[1:0]``,
 while a tile takes an address with either bit set as unmapped. Reads of
 unmapped addresses return zero, and writes to them and to read-only
-registers are ignored and acknowledged. ``reg_rdata`` has no defined value
-while the acknowledge of a write is high.
+registers are ignored and acknowledged. Bits that a register's table does
+not list read zero, and writes to them are ignored. ``reg_rdata`` has no
+defined value while the acknowledge of a write is high.
 
 The bridge carries one access at a time, so register accesses never meet
 each other. Each access reaches its register in the core clock, and its
@@ -364,10 +379,11 @@ Top registers
    * - ``0x004``
      - ``STATUS``
      - RO
-     - ``[0]`` stopped after an error, ``[1]`` operand header error,
-       ``[2]`` unmatched query packet, ``[3]`` mask list error, ``[4]``
-       current pass bit, ``[5]`` drain in progress, ``[15:8]`` tile busy,
-       ``[23:16]`` tile error
+     - ``[0]`` stopped after an error, ``[1]`` operand header error, or a
+       packet whose ``opnd_last`` does not fall on its last beat, ``[2]``
+       unmatched query packet, ``[3]`` mask list error, ``[4]`` current pass
+       bit, ``[5]`` drain in progress, ``[15:8]`` tile busy, ``[23:16]``
+       tile error (each tile's ``STATUS[6]``)
    * - ``0x008``
      - ``PASSES``
      - RO
@@ -384,7 +400,8 @@ Top registers
      - ``DISPATCH``
      - RO
      - cycles from the last query packet's dispatch decision to the first
-       data beat accepted by a tile, see below
+       data beat accepted by a tile, see below; 0 until a query packet has
+       been dispatched since the core reset
 
 ``DISPATCH`` measures the broadcaster's part of the dispatch latency. The
 decision is the cycle in which the header at the broadcaster is found at the
@@ -431,7 +448,8 @@ The offsets below are from that base.
      - ``MEM_ADDR``
      - RW
      - ``[1:0]`` word of the row, ``[9:2]`` row, ``[11:10]`` bank (0 dV of
-       key block ``2t``, 1 dK of ``2t``, 2 dV of ``2t+1``, 3 dK of ``2t+1``)
+       key block ``2t``, 1 dK of ``2t``, 2 dV of ``2t+1``, 3 dK of ``2t+1``);
+       kept through a core reset, unknown after power-up until written
    * - ``0x18``
      - ``MEM_DATA``
      - RW
@@ -491,7 +509,8 @@ test runs. Otherwise the start is refused and ``STATUS[5]`` is set. The tile
 holds its broadcast input for two cycles before it decides, so a packet that
 reaches the tile together with the start either has had its header taken,
 which opens the pass and refuses the start, or waits until the test ends. A
-start clears ``STATUS[3]``, ``STATUS[4]`` and ``TEST_FAIL``. A write of
+start clears ``STATUS[3]``, ``STATUS[4]`` and ``TEST_FAIL``. A refused start
+changes only ``STATUS[5]``. A write of
 ``CONTROL`` with both bits set clears ``STATUS[5:3]`` and then decides on the
 start. A clear during a test also clears a failure found so far, and the next
 failing read sets ``STATUS[4]`` and ``TEST_FAIL`` again. Reads of ``CONTROL``
@@ -514,8 +533,8 @@ Resets
      - 32 cycles of ``clk`` and 8 cycles of ``reg_clk``
      - clears the mask decoder, queues, broadcaster, drain, every tile's
        control, lane and accumulator pipelines and registers, and the core
-       side of the register bridge. Memory contents are kept. The pass bit
-       returns to 0.
+       side of the register bridge. Memory contents and each tile's
+       ``MEM_ADDR`` are kept. The pass bit returns to 0.
    * - ``reg_rst_n``
      - 8 cycles of ``reg_clk`` and 32 cycles of ``clk``
      - clears the ``reg_clk`` side of the register bridge only
@@ -537,7 +556,9 @@ performs the access after its reset ends, and then ``reg_ack`` rises. A core
 reset asserted within the first two ``reg_clk`` cycles of ``reg_req``, before
 the request can have crossed the bridge, therefore always delays the access.
 A write that completed on the core side just before the reset may be
-performed again, with the same data.
+performed again, with the same data. Because ``MEM_ADDR`` is kept, a
+``MEM_DATA`` access that a core reset meets acts on the word that
+``MEM_ADDR`` names, whether it is performed before or after the reset.
 
 A register-port reset in the middle of an access lowers ``reg_ack``. The
 core side finishes the access that it has started, and the bridge then

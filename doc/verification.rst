@@ -246,8 +246,6 @@ these readings:
   integers ``x``, so ``pq`` is ``P * x * 2^(Edo - 9)``, as in ``S``.
 * An FP8 NaN code keeps its sign bit as the sign of its zero.
 * A dot product whose exact sum is zero is ``+0``.
-* ``opnd_last`` in the wrong place sets ``STATUS[1]``.
-* ``CONFIG[10:0]`` reads exactly 32, and only ``MEM_ADDR[11:0]`` is checked.
 
 Not covered
 -----------
