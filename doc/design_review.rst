@@ -575,3 +575,39 @@ outline, so the plan was checked again against the new figures.
        clock tree stage reads -9.9 ps before its repair and +33.6 ps
        after it, and removal passes at sign-off.
      - ``runs/cluster-route-7.rst``; whole run ``runs/signoff-9.rst``
+   * - T31
+     - After a mask list error during a query broadcast, the broadcaster
+       dropped the rest of the packet that it had begun to send. The target
+       tiles held the header, kept their operand buffer and stayed busy
+       until a core reset (top ``STATUS`` ``0x0000FF09`` for good). A packet
+       whose ``opnd_last`` fell on a wrong beat was dropped the same way,
+       and a key load cut short left its tile's receiver inside the load.
+     - high
+     - The broadcaster sends a begun packet or key load to its last beat
+       after a stop, and passes a packet with a misplaced ``opnd_last`` to
+       its tiles up to that beat, which they drop. The interface
+       specification, section Errors, states both outcomes.
+     - bench run ``+test=error_stop``, which fails on the RTL before the
+       mend; the next layout of both levels
+   * - T32
+     - A ``MEM_DATA`` access that a core reset met acted on word 0 of bank
+       0. The register bridge repeats or delays such an access, as the
+       specification allows, but the core reset had cleared ``MEM_ADDR``.
+       A write then overwrote word 0, and a delayed read returned it.
+     - high
+     - ``MEM_ADDR`` is kept through a core reset, so the repeated or
+       delayed access reaches the word that it names. The interface
+       specification, sections Resets and Tile registers, states it.
+     - bench run ``+test=reset_access``, which fails on the RTL before the
+       mend; the next layout of the tile
+   * - T33
+     - The power-virus power of both levels was averaged over the whole
+       workload run, in which the tiles compute for about 43% of the
+       cycles. The key loads before and the drain after leave the lanes
+       idle, so the IR checks saw less than the power virus draws.
+     - medium
+     - The workload run prints the span in which all eight tiles compute
+       (the latest first retirement to the earliest last one), and both
+       levels' power checks average over it. The tile's new figure is then
+       carried into the cluster's tile power and IR estimate.
+     - bench run ``+test=workload``; the next whole runs of both levels

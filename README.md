@@ -11,8 +11,19 @@ horizontal spine (`abt_cluster`), in ASAP7 at 937.5 MHz.
 
 ![Routed cluster with its eight tiles, M2 to M7](runs/cluster-route-7.png)
 
-The tile is signed off: its whole `signoff run` on the make chain's final
-database says **SIGNOFF PASS** (28 checks pass, none open), with setup
+**The current RTL has not been laid out, so neither level is signed off
+on it.** After the layouts below, two defects were mended in the RTL: an
+error stop no longer strands a packet that the broadcaster has begun to send,
+and a tile's `MEM_ADDR` now survives a core reset, so that a `MEM_DATA`
+access that the reset repeats or delays reaches the word it names
+(`b33b774`, review findings T31 and T32). `scan_en` is now timed in `shift`
+at 10 ns (`9cf6812`), and the power virus is averaged over the span in which
+all eight tiles compute (`1e9f7bf`, T33). Both levels are being laid out
+again from this RTL. Every layout figure below belongs to the previous RTL
+and its layouts.
+
+On the previous RTL the tile was signed off: its whole `signoff run` on the make chain's final
+database said **SIGNOFF PASS** (28 checks pass, none open), with setup
 +4.2 ps at SS, hold +3.1 ps at FF, no pin over the slew limit, clock-pin
 slew 48.0 ps at TT, IR 0.644%, and DRC, LVS and routing clean
 (`runs/signoff-6.rst`, commit `1044f4f`). The cluster, and so the design
@@ -28,8 +39,8 @@ reason in the tool: `mutants` (`tool:`, below). Two of the project's own
 checks miss as well: the flat clock insertion (693.5 to 913.5 ps against
 595 ps, `runs/clock-insertion.rst`) and flat timing
 (`func` at SS: setup -4.4 ps, hold -33.5 ps). Every miss is listed
-in `signoff/pending`. The RTL is frozen at `ec25f85` (`doc/plan.rst`, RTL
-freeze).
+in `signoff/pending`. The RTL was frozen at `ec25f85` (`doc/plan.rst`, RTL
+freeze) and changed since only by the mends of `b33b774`.
 
 ## Results
 
