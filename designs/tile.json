@@ -70,7 +70,9 @@
       "+test=reset_min +seed=5",
       "+test=registers +seed=6",
       "+test=two_pass +seed=7",
-      "+test=errors +seed=10"
+      "+test=errors +seed=10",
+      "+test=error_stop +seed=11",
+      "+test=reset_access +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

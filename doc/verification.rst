@@ -67,7 +67,10 @@ Runs
      - 19,000
      - power virus: dense mask over all 16 key blocks, sign-alternating
        operands over the full FP8 range, all eight tiles busy. Prints
-       ``FIGURE pair_cycles``, ``FIGURE lanes`` and ``FIGURE cycles``
+       ``FIGURE pair_cycles``, ``FIGURE lanes`` and ``FIGURE cycles``, and
+       the window in which all eight tiles compute as ``FIGURE
+       all_busy_from_ns`` and ``FIGURE all_busy_to_ns`` (see *Power
+       window*)
    * - ``+test=sparse +seed=2``
      - 26,000
      - diagonal mask with one pair a packet, tile 0's rate printed against
@@ -131,6 +134,21 @@ Runs
        pass before any operand beat, and holds query 1's packet until tile 1
        has retired query 0. No drain may start while it is held,
        ``POOL_FREE`` must read 63, and tile 1's drain must hold both pairs
+   * - ``+test=error_stop +seed=11``
+     - 38,000
+     - eight error stops with a packet in flight, each after its own core
+       reset: a list error while query 10's packet is being sent to all
+       eight tiles or to one, and ``opnd_last`` early and late on a packet
+       for tile 7. The packet must reach its tiles whole or be dropped by
+       them, every tile must end idle, and both streams must stay stopped
+       (see *Error stops*)
+   * - ``+test=reset_access +seed=12``
+     - 11,000
+     - 11 ``MEM_DATA`` writes and 11 reads, each met by a core reset of
+       minimum length 10 to 30 ns after ``reg_req`` rises, in steps of 2 ns.
+       ``MEM_ADDR`` must keep its value, and the access must act on the
+       addressed word and on no other (see *Register access across a core
+       reset*)
 
 Engine stop
 -----------
@@ -155,6 +173,59 @@ cycles by which its updates were held back, and the run fails unless it is
 more than three. In the run of seed 6 it is 40. If the engine does not stop,
 a shadow slot is overwritten before it has drained, and the drain of key
 block 0 is wrong.
+
+Error stops
+-----------
+
+After an error the cluster stops, but a query packet or key load that the
+broadcaster has begun to send still goes to its last beat, so its tiles take
+it whole. ``error_stop`` runs eight cases, each after its own core reset, and
+prints one line for each case as it ends.
+
+In the cases of kind A, all eight tiles are loaded, and list 10 names all 16
+key blocks, or key block ``2t`` of one tile alone. The bench offers query
+10's packet at full rate and, once ``k`` of its beats have been taken, a
+list header with one bit of ``[55:25]`` set, which stops the cluster on a
+list error. In the cases of kind B, tile 7 is loaded, lists 10 (key block
+14) and 20 (key block 15) and the end of pass are sent, and query 10's
+packet carries ``opnd_last`` on a data beat or only on the last beat of
+query 20's packet, which follows it. The header error stops the cluster, and
+tile 7 must drop the packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - operand beats taken
+     - top ``STATUS``
+     - tiles
+   * - A, all 16 key blocks, ``k`` of 3, 13, 66 and 69
+     - 69
+     - bits 3 and 0, no tile busy or in error
+     - ``PAIRS`` 2, ``STATUS[0]`` and ``STATUS[6]`` clear
+   * - A, key block 0 alone, ``k`` of 49
+     - 69
+     - as above
+     - ``PAIRS`` 1 in tile 0 and 0 elsewhere
+   * - B, ``opnd_last`` on data beat 64 or 66
+     - 65 or 67
+     - bits 1 and 0, bit 23, no tile busy
+     - tile 7 with ``STATUS[6]`` set and ``PAIRS`` 0, every tile idle
+   * - B, ``opnd_last`` late
+     - 138
+     - as above
+     - as above
+
+Once the faulty list or packet has been taken, the bench waits 64 cycles and
+then requires both stream readies to stay low. Case A also offers another
+packet then, which must not be taken. The bench polls the top ``STATUS``
+until bits 15 to 8 read 0. A target tile holds at most two pairs of 2,048
+cycles when the packet's last beat is taken, and its engine adds a fill of
+about 150 cycles. The bench therefore fails a case whose tiles are still
+busy 5,000 cycles after that beat, which leaves 750 cycles of margin. A run
+in which every case passes takes about 38,000 cycles. A case whose tiles
+stay busy waits out the bound, and the run then takes up to about 59,000
+cycles, within its watchdog of 90,000.
 
 Register access across a core reset
 -----------------------------------
@@ -184,6 +255,53 @@ first two ``reg_clk`` cycles.
 A core reset alone must never cut an access, so ``reg_ack`` must rise for
 it. A tile ``CONFIG`` read that completes must return 32, and ``SCRATCH``
 reads ``0`` after a core reset during that read.
+
+The core reset keeps memory contents and ``MEM_ADDR``, so a ``MEM_DATA``
+access that it meets acts on the addressed word whether it is performed
+before or after the reset. ``reset_access`` asserts ``rst_n`` at its minimum
+length 10 to 30 ns after ``reg_req`` rises for such an access, at a random
+tile and a nonzero random address. Before each access, the bench writes a
+guard value into word 0 of bank 0 and a known value into the word under
+test, and it prints one line for each access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access met by ``rst_n``
+     - checked afterwards
+   * - ``MEM_DATA`` write
+     - ``MEM_ADDR`` unchanged, the word holds the written or the old value,
+       word 0 holds its guard
+   * - ``MEM_DATA`` read
+     - the read returns the word's value, ``MEM_ADDR`` unchanged, word 0
+       holds its guard
+
+Power window
+------------
+
+Power is averaged over the span in which all eight tiles compute. During the
+drain of ``workload`` the bench reads ``FIRST_RETIRE``, ``LAST_RETIRE`` and
+``CYCLES`` of every tile, so the run keeps its length. A tile samples
+``CYCLES`` at some edge between the rise of ``reg_req`` and the rise of
+``reg_ack``. The bench therefore places a first retirement from the rise of
+``reg_ack`` and a last retirement from the rise of ``reg_req``, which can
+only narrow the window. The window runs from the latest first retirement to
+the earliest last retirement, in simulation nanoseconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - run of seed 1
+   * - ``FIGURE all_busy_from_ns``
+     - 4843.8 (first retirement of tile 4)
+   * - ``FIGURE all_busy_to_ns``
+     - 11373.1 (last retirement of tile 7)
+
+The window is 2.99 pair times long. The run fails when it is shorter than
+one pair time (2,048 cycles), and when the start of a tile's ``CYCLES``
+count found this way lies before ``rst_n`` rises or more than 32 cycles
+after it.
 
 Protocol model counterexamples
 ------------------------------
@@ -248,6 +366,14 @@ these readings:
 * A dot product whose exact sum is zero is ``+0``.
 * ``opnd_last`` in the wrong place sets ``STATUS[1]``.
 * ``CONFIG[10:0]`` reads exactly 32, and only ``MEM_ADDR[11:0]`` is checked.
+* A packet has begun once three of its beats have been taken, because the
+  broadcaster's input register and its own register hold one beat each.
+  ``error_stop`` therefore expects the pairs of query 10 from ``k`` = 3 on.
+* An error stop is in force 64 cycles after the last beat of the faulty list
+  or packet has been taken.
+* A packet whose header the cluster already holds when it stops may still be
+  taken whole and dropped. With ``opnd_last`` early, ``error_stop`` accepts
+  query 20's packet as taken in this way and prints a line when it is.
 
 Not covered
 -----------
@@ -255,10 +381,11 @@ Not covered
 The bench does not exercise scan, which has its own shift simulation. After
 each reset in the sweeps of ``reset_min`` it checks ``SCRATCH``, and it runs
 one short pass at the end of the sweeps rather than after every reset,
-because a drain costs 8,192 cycles. The eight runs take about 228,000 cycles.
-At commit ``fbf4da1`` they took 28.0 seconds together when run one at a time
-(``tests/run_bench.sh`` with one job) on the project machine, with other
-jobs holding the load average near six. That leaves room under the 40
+because a drain costs 8,192 cycles. The ten runs take about 277,000 cycles
+when they pass. On the RTL of commit ``d538460``, where ``error_stop`` waits
+out its bound in every case, they took 31.2 seconds together when run one at
+a time (``tests/run_bench.sh`` with one job) on the project machine, with
+other jobs holding the load average near seven. That leaves room under the 40
 seconds that sign-off allows. Same-row collisions in the accumulator unit
 are aimed at from the port, using the lane schedule and the retirement
 stamps, but cannot be observed from outside the tile.
@@ -374,7 +501,7 @@ needs 2^28 cycles to show. To repeat the run of any mutant, use the
 Coverage
 --------
 
-The coverage check counts the lines and branches of the RTL that the eight
+The coverage check counts the lines and branches of the RTL that the bench
 runs reach, and needs 90% of each. ``signoff run signoff/cluster.toml --only
 coverage -j 4`` on a clean clone of commit ``fbf4da1`` gave these figures,
 with no code excluded:

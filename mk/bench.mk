@@ -9,7 +9,7 @@ MODEL_SOURCES := tb/abt_ref_pkg.sv tb/abt_ref_test.sv
 
 # Runs of the bench, each a test name and a seed
 BENCH_RUNS := workload:1 sparse:2 stalls:3 reset_traffic:4 reset_min:5 registers:6 \
-              two_pass:7 errors:10
+              two_pass:7 errors:10 error_stop:11 reset_access:12
 
 VERILATOR_BENCH := verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
 

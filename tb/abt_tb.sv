@@ -39,6 +39,9 @@ module abt_tb;
   localparam int DIAGONAL_BOUND = 2176;
   localparam int SHADOW_SLACK = 3;
   localparam int QUIET_TILES[5] = '{2, 3, 4, 6, 7};
+  localparam int QUERY_BEATS = 69;
+  localparam int STOP_SETTLE = 64;
+  localparam int IDLE_LIMIT = 5000;
 
   // ---------------------------------------------------------------------
   // Ports and clocks
@@ -341,6 +344,12 @@ module abt_tb;
   int ack_rises = 0;
 
   int ack_rises_in_reset = 0;
+  int cases_run = 0;
+  int cases_passed = 0;
+  int writes_performed = 0;
+  int guards_changed = 0;
+  int addresses_lost = 0;
+  int reads_right = 0;
   int strict_reads = 0;
   int early_reads = 0;
   int update_writes = 0;
@@ -348,12 +357,29 @@ module abt_tb;
 
   realtime core_reset_time = 0.0;
 
+  realtime request_rise_time = 0.0;
+  realtime ack_rise_time = 0.0;
+  realtime core_release_time = 0.0;
+
+  always @(posedge reg_req) request_rise_time = $realtime;
+
   always @(posedge reg_ack) begin
     ack_rises++;
+    ack_rise_time = $realtime;
     if (!rst_n) ack_rises_in_reset++;
   end
 
   always @(negedge rst_n) core_reset_time = $realtime;
+  always @(posedge rst_n) core_release_time = $realtime;
+
+  // streams of a stopped cluster
+  bit watch_stop = 0;
+  int stop_ready_cycles = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) watch_stop = 0;
+    else if (watch_stop && (mask_ready || opnd_ready)) stop_ready_cycles++;
+  end
 
   // A reset that is low from time zero acts on the register port only at
   // the first reg_clk edge, so reg_ack is judged from the edge after it.
@@ -709,11 +735,62 @@ module abt_tb;
       else if (pairs > 1) $display("FIGURE pair_cycles %0.2f", real'(span) / real'(pairs - 1));
       $display("FIGURE lanes %0d", config_value[7:0]);
       note($sformatf("tile 0 retired %0d pairs, %0d cycles from the first to the last", pairs, span));
+      report_all_busy();
 
       wait_drained(1, 20000);
       read_expect("PASSES", REG_PASSES, 1);
       read_expect("STATUS", REG_STATUS, idle_status());
       $display("FIGURE cycles %0d", cycle);
+    endtask
+
+    // Span in which all eight tiles compute, for the power window
+    task automatic report_all_busy();
+      realtime from_ns = 0.0;
+      realtime to_ns = 1.0e30;
+      realtime pair_ns = real'(PAIR_LANE_CYCLES / LANES) * clk_period;
+      int latest_tile = 0;
+      int earliest_tile = 0;
+
+      // A tile samples CYCLES at some edge between the rise of reg_req and of reg_ack. Each retirement is
+      // placed at the far end of that span, so the window only ever narrows.
+      for (int t = 0; t < TILES; t++) begin
+        bit [31:0] first_retire;
+        bit [31:0] last_retire;
+        bit [31:0] now;
+        realtime first_ns;
+        realtime last_ns;
+        realtime zero_early;
+        realtime zero_late;
+
+        tile_read(t, TILE_FIRST_RETIRE, first_retire);
+        tile_read(t, TILE_LAST_RETIRE, last_retire);
+        tile_read(t, TILE_CYCLES, now);
+        first_ns = ack_rise_time + (real'(first_retire) - real'(now)) * clk_period;
+        last_ns = request_rise_time + (real'(last_retire) - real'(now)) * clk_period;
+        if (first_ns > from_ns) begin
+          from_ns = first_ns;
+          latest_tile = t;
+        end
+        if (last_ns < to_ns) begin
+          to_ns = last_ns;
+          earliest_tile = t;
+        end
+
+        // CYCLES starts counting after rst_n rises, well within 32 cycles of it
+        zero_early = request_rise_time - real'(now) * clk_period;
+        zero_late = ack_rise_time - real'(now) * clk_period;
+        if (zero_late < core_release_time || zero_early > core_release_time + CORE_RESET_CLK * clk_period)
+          fail($sformatf("tile %0d CYCLES counts from %0.1f to %0.1f ns, but rst_n rose at %0.1f ns", t, zero_early,
+                         zero_late, core_release_time));
+      end
+
+      note($sformatf("all eight tiles compute from %0.1f ns (first retirement of tile %0d) to %0.1f ns (last retirement of tile %0d), %0.2f pair times",
+                     from_ns, latest_tile, to_ns, earliest_tile, (to_ns - from_ns) / pair_ns));
+      $display("FIGURE all_busy_from_ns %0.1f", from_ns);
+      $display("FIGURE all_busy_to_ns %0.1f", to_ns);
+      if (to_ns - from_ns < pair_ns)
+        fail($sformatf("the window in which all eight tiles compute is %0.1f ns, less than one pair time of %0.1f ns",
+                       to_ns - from_ns, pair_ns));
     endtask
 
     // Diagonal mask against the bus bound, dispatch latency, then random sparse lists
@@ -1505,6 +1582,312 @@ module abt_tb;
       read_expect("STATUS after the reset", REG_STATUS, 32'd0);
     endtask
 
+    // ---------------------------------------------------------------------
+    // Error stops
+
+    task automatic wait_opnd_taken(input longint position, input int limit_cycles, output bit reached);
+      longint deadline = cycle + limit_cycles;
+      wait (opnd_taken >= position || cycle >= deadline);
+      reached = (opnd_taken >= position);
+    endtask
+
+    // Poll the top STATUS until no tile is busy
+    task automatic wait_tiles_idle(input longint since, output bit [31:0] status, output longint took);
+      do reg_read(REG_STATUS, status);
+      while (status[15:8] != 0 && cycle - since <= IDLE_LIMIT);
+      took = (status[15:8] == 0) ? cycle - since : -1;
+    endtask
+
+    function automatic void close_case(string name, int errors_before, string result);
+      cases_run++;
+      if (errors == errors_before) begin
+        cases_passed++;
+        note($sformatf("%s: pass, %s", name, result));
+      end else begin
+        note($sformatf("%s: FAIL, %0d mismatches", name, errors - errors_before));
+      end
+    endfunction
+
+    // Draw every case first, so that the cases do not depend on how long the earlier ones took
+    task automatic run_error_stop();
+      int counts[$] = '{3, $urandom_range(65, 4), 66, QUERY_BEATS};
+      int single_count = $urandom_range(66, 3);
+      int single_tile = $urandom_range(TILES - 1);
+      int early_beat = $urandom_range(65, 1);
+
+      foreach (counts[i]) stop_during_packet(counts[i], -1);
+      stop_during_packet(single_count, single_tile);
+      misframed_packet(early_beat);
+      misframed_packet(66);
+      misframed_packet(0);
+
+      pulse_resets(1, 0, CORE_RESET_CLK, CORE_RESET_REG);
+      read_expect("STATUS after the last case", REG_STATUS, 32'd0);
+      note($sformatf("%0d of %0d error stop cases passed", cases_passed, cases_run));
+    endtask
+
+    // A mask error that stops the cluster while a query packet is being sent. The packet must still reach
+    // every target tile whole, and its pairs must retire.
+    task automatic stop_during_packet(int count, int tile);
+      pass_record pass;
+      index_list_t indices;
+      mask_beats_t list;
+      bit [31:0] status;
+      bit [31:0] value;
+      bit reached;
+      longint header;
+      longint settled;
+      longint last_beat_cycle;
+      longint took;
+      int ready_before;
+      string pairs_seen = "";
+      int errors_before = errors;
+      string name = (tile < 0) ? $sformatf("case A, all 16 key blocks, list error after %0d beats", count)
+                               : $sformatf("case A, tile %0d alone, list error after %0d beats", tile, count);
+
+      pulse_resets(1, 0, CORE_RESET_CLK, CORE_RESET_REG);
+      pass = begin_pass();
+      load_keys(pass, tile_list(0, TILES), VALUES_NORMAL);
+      if (tile < 0) indices = all_key_blocks();
+      else indices.push_back(2 * tile);
+      header = opnd_position();
+      send_query(pass, 10, indices, VALUES_NORMAL);
+
+      // format error in the next list header once the packet has begun
+      wait_opnd_taken(header + count, 5000, reached);
+      if (!reached) fail($sformatf("%s: %0d beats of query 10 taken, waiting for %0d", name, opnd_taken - header, count));
+      list = stimulus::mask_list(20, pass.pass_bit, '{0});
+      list[0].data[$urandom_range(55, 25)] = 1'b1;
+      send_mask(list);
+
+      // the rest of the packet goes on, then nothing more
+      wait_opnd_taken(header + QUERY_BEATS, 1000, reached);
+      if (!reached) fail($sformatf("%s: %0d of the %0d beats of query 10 taken", name, opnd_taken - header, QUERY_BEATS));
+      last_beat_cycle = cycle;
+      wait_mask_taken("the faulty list", 400);
+      wait_cycles(STOP_SETTLE);
+      settled = opnd_taken;
+      send_opnd(stimulus::query_packet(stimulus::random_query(30, 16'h0001, VALUES_NORMAL, model.keys, known_keys()),
+                                       pass.pass_bit));
+      ready_before = stop_ready_cycles;
+      watch_stop = 1;
+
+      // every tile idle, the targets with the pairs of query 10
+      wait_tiles_idle(last_beat_cycle, status, took);
+      if (took < 0) fail($sformatf("%s: STATUS reads %08h, tiles still busy %0d cycles after the last beat", name, status,
+                                   IDLE_LIMIT));
+      if (status[3:0] !== 4'b1001 || status[23:16] !== 8'd0)
+        fail($sformatf("%s: STATUS reads %08h, expected stopped on a list error with no tile error", name, status));
+      for (int t = 0; t < TILES; t++) begin
+        int expected = 0;
+        foreach (indices[i]) if (indices[i] / 2 == t) expected++;
+        tile_read(t, TILE_STATUS, value);
+        if (value[0] || value[6]) fail($sformatf("%s: tile %0d STATUS reads %08h", name, t, value));
+        tile_read(t, TILE_PAIRS, value);
+        if (value != expected) fail($sformatf("%s: tile %0d PAIRS reads %0d, expected %0d", name, t, value, expected));
+        pairs_seen = {pairs_seen, $sformatf(" %0d", value)};
+      end
+      watch_stop = 0;
+      if (stop_ready_cycles != ready_before)
+        fail($sformatf("%s: a stream ready was high in %0d cycles after the stop", name, stop_ready_cycles - ready_before));
+      if (opnd_taken != settled) fail($sformatf("%s: %0d beats of a packet taken after the stop", name, opnd_taken - settled));
+      close_case(name, errors_before, $sformatf("tiles idle %0d cycles after the last beat, PAIRS of tiles 0 to 7:%s", took,
+                                                pairs_seen));
+    endtask
+
+    // A query packet for tile 7 with opnd_last early (on data beat last_beat) or late (last_beat 0). The
+    // tile takes it up to opnd_last, drops it and goes idle.
+    task automatic misframed_packet(int last_beat);
+      pass_record pass;
+      query_block_t query;
+      opnd_beats_t packet;
+      bit [31:0] status;
+      bit [31:0] value;
+      bit reached;
+      longint header;
+      longint expected;
+      longint taken;
+      longint last_beat_cycle;
+      longint took;
+      int ready_before;
+      int errors_before = errors;
+      string name = (last_beat > 0) ? $sformatf("case B, opnd_last early on data beat %0d", last_beat)
+                                    : "case B, opnd_last late, on the last beat of the next packet";
+
+      pulse_resets(1, 0, CORE_RESET_CLK, CORE_RESET_REG);
+      pass = begin_pass();
+      send_mask(stimulus::mask_list(10, pass.pass_bit, '{14}));
+      send_mask(stimulus::mask_list(20, pass.pass_bit, '{15}));
+      send_mask(stimulus::end_of_pass(pass.pass_bit));
+      load_keys(pass, '{7}, VALUES_NORMAL);
+      header = opnd_position();
+      query = make_query(pass, 10, '{14}, VALUES_NORMAL);
+      packet = stimulus::query_packet(query, pass.pass_bit);
+      if (last_beat > 0) begin
+        packet[last_beat].last = 1;
+        while (packet.size() > last_beat + 1) void'(packet.pop_back());
+        expected = last_beat + 1;
+      end else begin
+        packet[QUERY_BEATS - 1].last = 0;
+        expected = 2 * QUERY_BEATS;
+      end
+      send_opnd(packet);
+      query = make_query(pass, 20, '{15}, VALUES_NORMAL);
+      send_opnd(stimulus::query_packet(query, pass.pass_bit));
+
+      // beats up to opnd_last, then at most the packet whose header the cluster already held
+      wait_opnd_taken(header + expected, 2000, reached);
+      if (!reached) fail($sformatf("%s: %0d beats taken, expected %0d", name, opnd_taken - header, expected));
+      last_beat_cycle = cycle;
+      wait_cycles(STOP_SETTLE);
+      if (last_beat > 0 && opnd_taken > header + expected) begin
+        wait_opnd_taken(header + expected + QUERY_BEATS, 1000, reached);
+        wait_cycles(STOP_SETTLE);
+        note($sformatf("%s: the header of query 20 was held at the stop, and its packet was taken", name));
+      end
+      taken = opnd_taken - header;
+      if (taken != expected && !(last_beat > 0 && taken == expected + QUERY_BEATS))
+        fail($sformatf("%s: %0d operand beats taken, expected %0d", name, taken, expected));
+      ready_before = stop_ready_cycles;
+      watch_stop = 1;
+
+      // tile 7 drops the packet, flags it and goes idle
+      wait_tiles_idle(last_beat_cycle, status, took);
+      if (took < 0) fail($sformatf("%s: STATUS reads %08h, tiles still busy %0d cycles after the last beat", name, status,
+                                   IDLE_LIMIT));
+      if (status[3:0] !== 4'b0011 || status[23:16] !== 8'h80)
+        fail($sformatf("%s: STATUS reads %08h, expected stopped on a header error with tile 7 in error", name, status));
+      for (int t = 0; t < TILES; t++) begin
+        tile_read(t, TILE_STATUS, value);
+        if (value[0] || value[6] != (t == 7))
+          fail($sformatf("%s: tile %0d STATUS reads %08h, expected idle%s", name, t, value,
+                         (t == 7) ? $sformatf(" with a broadcast error") : $sformatf("")));
+      end
+      tile_read(7, TILE_PAIRS, value);
+      if (value != 0) fail($sformatf("%s: tile 7 PAIRS reads %0d after its only packet was dropped", name, value));
+      watch_stop = 0;
+      if (stop_ready_cycles != ready_before)
+        fail($sformatf("%s: a stream ready was high in %0d cycles after the stop", name, stop_ready_cycles - ready_before));
+      if (opnd_taken - header != taken)
+        fail($sformatf("%s: %0d operand beats taken after the stop", name, opnd_taken - header - taken));
+      close_case(name, errors_before, $sformatf("%0d beats taken, tile 7 idle %0d cycles after the last beat", taken, took));
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Accumulator access across a core reset
+
+    task automatic run_reset_access();
+      int tries = 0;
+      int changed_before;
+      int lost_before;
+
+      for (int step = 0; step <= 20; step += 2) begin
+        access_across_reset(1'b1, 10.0 + step);
+        tries++;
+      end
+      note($sformatf("%0d MEM_DATA writes met a core reset: %0d performed, word 0 changed in %0d, MEM_ADDR lost in %0d",
+                     tries, writes_performed, guards_changed, addresses_lost));
+
+      // Counters run on across both sweeps, because Verilator folds a reset of them into the reads after the loop.
+      changed_before = guards_changed;
+      lost_before = addresses_lost;
+      for (int step = 0; step <= 20; step += 2) access_across_reset(1'b0, 10.0 + step);
+      note($sformatf("%0d MEM_DATA reads met a core reset: %0d returned the addressed word, word 0 changed in %0d, MEM_ADDR lost in %0d",
+                     tries, reads_right, guards_changed - changed_before, addresses_lost - lost_before));
+    endtask
+
+    // One MEM_DATA write or read with rst_n asserted a given time after reg_req rises. Word 0 of bank 0
+    // holds a guard value that the access must leave alone.
+    task automatic access_across_reset(bit write, real delay);
+      int tile = $urandom_range(TILES - 1);
+      bit [11:0] mem_addr = 12'($urandom_range(12'hFFF, 1));
+      bit [31:0] guard = $urandom();
+      bit [31:0] old_value = $urandom();
+      bit [31:0] new_value = ~old_value;
+      bit [31:0] result;
+      bit [31:0] value;
+      bit completed;
+      realtime request_time;
+      string kind;
+      string name;
+      string access_outcome;
+      string address_outcome;
+      string word_outcome;
+      string guard_outcome;
+
+      if (write) kind = "write";
+      else kind = "read";
+      if (guard == old_value || guard == new_value) guard = old_value ^ 32'h0000_FFFF;
+      name = $sformatf("tile %0d MEM_DATA %s at %03h", tile, kind, mem_addr);
+
+      // guard in word 0, a known value in the word under test
+      reg_write(tile_reg(tile, TILE_MEM_ADDR), 32'd0);
+      reg_write(tile_reg(tile, TILE_MEM_DATA), guard);
+      reg_write(tile_reg(tile, TILE_MEM_ADDR), {20'd0, mem_addr});
+      reg_write(tile_reg(tile, TILE_MEM_DATA), old_value);
+
+      fork
+        reg_access(write, tile_reg(tile, TILE_MEM_DATA), new_value, result, completed);
+        begin
+          wait (reg_req);
+          request_time = $realtime;
+          #(delay);
+          pulse_resets(1, 0, CORE_RESET_CLK, CORE_RESET_REG, 0);
+        end
+      join
+      if (!completed) fail($sformatf("%s: the access was cut by a core reset", name));
+      access_outcome = "";
+      if (!write) begin
+        if (result === old_value) begin
+          access_outcome = ", returns the word";
+          reads_right++;
+        end else begin
+          if (result === guard) access_outcome = ", returns word 0";
+          else access_outcome = $sformatf(", returns %08h", result);
+          fail($sformatf("%s: read across a core reset returns %08h, expected %08h, word 0 holds %08h", name, result,
+                         old_value, guard));
+        end
+      end
+
+      // MEM_ADDR kept
+      tile_read(tile, TILE_MEM_ADDR, value);
+      address_outcome = "kept";
+      if (value[11:0] !== mem_addr) begin
+        address_outcome = $sformatf("reads %03h", value[11:0]);
+        addresses_lost++;
+        fail($sformatf("%s: MEM_ADDR reads %03h after the reset", name, value[11:0]));
+        reg_write(tile_reg(tile, TILE_MEM_ADDR), {20'd0, mem_addr});
+      end
+
+      // the word under test written or not
+      tile_read(tile, TILE_MEM_DATA, value);
+      if (write && value === new_value) begin
+        word_outcome = "written";
+        writes_performed++;
+      end else if (value === old_value) begin
+        word_outcome = "unchanged";
+      end else begin
+        word_outcome = $sformatf("%08h", value);
+        fail($sformatf("%s: the word reads %08h after the reset, expected %s%08h", name, value,
+                       write ? $sformatf("%08h or ", new_value) : $sformatf(""), old_value));
+      end
+
+      // word 0 untouched
+      reg_write(tile_reg(tile, TILE_MEM_ADDR), 32'd0);
+      tile_read(tile, TILE_MEM_DATA, value);
+      guard_outcome = "kept";
+      if (value !== guard) begin
+        if (value === new_value) guard_outcome = "overwritten with the written data";
+        else guard_outcome = $sformatf("reads %08h", value);
+        guards_changed++;
+        if (write) fail($sformatf("%s: word 0 reads %08h after the reset, expected %08h, the write carried %08h", name, value,
+                                  guard, new_value));
+        else fail($sformatf("%s: word 0 reads %08h after the reset, expected %08h", name, value, guard));
+      end
+      note($sformatf("%s, rst_n %0.1f ns after reg_req%s: MEM_ADDR %s, word %s, word 0 %s", name,
+                     core_reset_time - request_time, access_outcome, address_outcome, word_outcome, guard_outcome));
+    endtask
+
   endclass
 
   bench procedures = new();
@@ -1519,7 +1902,7 @@ module abt_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("mismatches=%d", show_limit));
     void'($urandom(seed));
-    limit_cycles = (test_name == "workload") ? 25000 : 60000;
+    limit_cycles = (test_name == "workload") ? 25000 : (test_name == "error_stop") ? 90000 : 60000;
     note($sformatf("seed %0d, clk %0.6f ns, reg_clk %0.1f ns", seed, clk_period, reg_period));
 
     fork
@@ -1547,6 +1930,8 @@ module abt_tb;
       "registers": procedures.run_registers();
       "two_pass": procedures.run_two_pass();
       "errors": procedures.run_errors();
+      "error_stop": procedures.run_error_stop();
+      "reset_access": procedures.run_reset_access();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
