@@ -22,7 +22,7 @@ tile-floorplan: tile-synth
 	@flow/stage.sh $(TILE_DIR)/floorplan.hash $(TILE_DIR)/synth.v $(TILE_SDC) $(FLOW_COMMON) \
 	    flow/tile/floorplan.tcl flow/tile/macros.tcl flow/tile/pdn.tcl flow/tile/pins.tcl flow/tile/scan_swap.tcl -- \
 	    bash -c 'set -o pipefail; $(OPENROAD_RUN) flow/tile/floorplan.tcl 2>&1 | tee $(TILE_DIR)/logs/floorplan.log \
-	        | grep -E "^(floorplan|macros|pins|scan|supplies|constraints):|Error|ERROR"'
+	        | grep -E "^(floorplan|macros|pdn|pins|scan|supplies|constraints):|Error|ERROR"'
 
 # global placement, scan chains, repair and legal placement
 tile-place: tile-floorplan
