@@ -611,3 +611,16 @@ outline, so the plan was checked again against the new figures.
        levels' power checks average over it. The tile's new figure is then
        carried into the cluster's tile power and IR estimate.
      - bench run ``+test=workload``; the next whole runs of both levels
+   * - T34
+     - The tile's worst drop lay on rail ends beside the banks and the K/V
+       store, up to 5.23 um beyond the last M5 strap and fed from one side
+       only. With the power averaged while the tiles compute, the cells'
+       draw rises by about half, and the signed-off 4.06 mV was already
+       near the 4.41 mV share.
+     - medium
+     - The floorplan adds an M5 strap pair halfway along every rail end
+       more than half a pitch beyond the last strap (five pairs). On the
+       placed tile the worst VDD drop beside bank ``dk1`` fell from 5.23 to
+       2.09 mV, and the points over 3 mV outside the clock gates from 323
+       to 4.
+     - ``runs/tile-ir-1.rst``; the ``ir`` check of the next tile layout
