@@ -8,7 +8,12 @@ four around a horizontal spine, and it runs from one core clock at
 and registers is specified in the interface specification.
 
 The cluster is not signed off. Each figure below names the run that made
-it, and the open items are listed at the end.
+it, and the open items are listed at the end. Every layout figure comes from
+the layouts of the RTL before its last change, which mended the error stop
+and ``MEM_ADDR`` across a core reset (interface specification, sections
+Errors and Resets), timed ``scan_en`` in ``shift`` and took the power virus
+over the span in which all eight tiles compute. The mended RTL is being laid
+out again, and its tile power and IR figures will replace the ones below.
 
 Pins
 ----
@@ -456,8 +461,10 @@ bear on integration:
    * - flat timing
      - ``func`` at SS: setup -4.4 ps (a chain tail to ``scan_out[10]``),
        hold -33.5 ps (``mask_data[11]``, whose budget the flat session
-       counts from a register at 695.0 ps, where sign-off's reference
-       sits at 795.2 ps); ``shift`` at SS: hold -6.8 ps
+       counted from a register at 695.0 ps, where sign-off's reference
+       sits at 795.2 ps); ``shift`` at SS: hold -6.8 ps. The flat session
+       now takes its port references over the top's registers, as sign-off
+       does, and has not run on a layout since
      - *Cluster whole run on the route with the regions padded on
        extraction*
 
