@@ -503,3 +503,12 @@ not taken.
      - 0
      - -
      - 550,000 die, 51,590 cells
+   * - ``tile-ir-1``, placed tile of the mended RTL, VDD solved with the grid as built and with strap pairs at the rail ends (scratch sessions)
+     - tile
+     - placement; VDD 5.23 mV as built, 4.57 mV with the pairs (3.69 mV outside the clock gates)
+     - -50.5 (``scan_en`` to a clock gate, dropped from the tree stage on)
+     - -312,172
+     - -4.0
+     - -
+     - -
+     - 55,614 core
