@@ -21,11 +21,17 @@ define run_check
 endef
 
 # Every step runs even when an earlier one fails, and the target fails if
-# any did, so that one run lists every miss.
+# any did, so that one run lists every miss. The tile's whole run goes beside
+# the cluster's layout, on CPUs of its own, because the cluster's stages up
+# to global route use four CPUs only.
+SIGNOFF_TILE_CPUS ?= 0-7
+
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory tile-final tile-views cluster-final || status=1; \
-	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory tile-final tile-views || status=1; \
+	$(MAKE) --no-print-directory cluster-final & cluster=$$!; \
+	taskset -c $(SIGNOFF_TILE_CPUS) $(MAKE) --no-print-directory signoff-tile || status=1; \
+	wait $$cluster || status=1; \
 	$(MAKE) --no-print-directory signoff-cluster || status=1; \
 	failed=""; \
 	for check in $(OWN_CHECKS); do \
