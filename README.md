@@ -100,6 +100,7 @@ Each change was judged at the stage named, short of a whole run of the cluster w
 
 | change | judged at | record |
 |---|---|---|
+| an M5 strap pair halfway along each tile rail end that lies more than half a strap pitch beyond the last strap (five pairs, beside the banks, the K/V store and the east edge) | VDD solve on the placed tile of the mended RTL at about the windowed power: worst drop beside bank `dk1` 5.23 to 2.09 mV, points over 3 mV outside the clock gates 323 to 4; not yet in a whole run | `runs/tile-ir-1.rst` |
 | two more buffers on each scan input's way up its channel; the register regions padded in the ECO on the route's extraction to within 25 ps of the mean of all registers; the ECO's and swap stage's constraints read after the extraction; the reset repair extended to `reg_rst_n` | whole run of that route: every item of `slack`, `clocks` and `electrical` passes (hold +6.0 ps at FF, port skew 27.2 ps, no slew pin), with DRC, LVS, routing and IR | `runs/cluster-route-7.rst`, `runs/signoff-9.rst` |
 | each tile's scan net buffered at the mouth of its channel, the placer's buffers on it taken off; `reg_clk` kept 0.3 um clear of the register pins; the trunk's rule at three times each layer's minimum width; the ECO's slew repaired again on estimated wires | whole run of that route: setup passes everywhere (from -29.2 ps), DRC clean (from 6 markers), 0 router violations; new misses: 71 slew pins on the scan inputs, port skew, hold at three ports | `runs/cluster-route-6.rst`, `runs/signoff-8.rst` |
 | the top's stream pins spread 100 um either side of the clock pin, each port buffer at its pin; the route stage stops after iteration 2 and the ECO routes the top to the end | whole run of the ECO's route: routing, LVS, IR, clocks and levels pass; 2 router violations at the `reg_clk` pin | `runs/cluster-route-5.rst`, `runs/signoff-7.rst` |
