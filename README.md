@@ -59,8 +59,8 @@ freeze) and changed since only by the mends of `b33b774`.
 | static IR drop, top share at power-virus power, sign-off | 1.7% | 6.76 mV on VDD (1.07%) and 6.33 mV on VSS (1.01%) at 748.33 mW, each tile at 91.0 mW (its signed-off 86.5 mW plus 5%); 1.34% and 1.26% at 1.25 times that power (scaled); 1.93% and 1.83% on the second pass | `runs/signoff-9.rst`, `runs/cluster-ir-2.rst` |
 | DRC and LVS, routed GDS | no marker, no short | both pass at both levels: the cluster has no marker in the judged rules and no router violation, from 4,042 markers in 24 rules with 1,320 shorts on the second pass | tile `runs/signoff-6.rst`; cluster `runs/signoff-9.rst` |
 | clock insertion and skew, cluster pin to every flop and SRAM | 595 ps, 100 ps | flat at SS: 693.5 to 913.5 ps, skew 220.0 ps; tile pins at 408.9 to 447.7 ps, up to 427.5 ps inside the tiles, top registers at 813.6 to 913.5 ps; four attempts, the best 711.3 to 874.0 ps with 162.8 ps (second pass 728.0 to 972.9 ps, 245.0 ps). Sign-off's clock checks pass at the cluster: port skew of `clk` 27.2 ps at SS (37.0 ps at worst) against 53.3 ps, clock-pin slew 52.9 ps at TT | `make check-clock-insertion` on the netlists and SPEF of `runs/signoff-9.rst`; `runs/clock-insertion.rst` |
-| mutants caught | 26 of 30, 14 of 20 in control | cluster 25 of 30 and 16 of 20, the five survivors change no output (proofs on their modules); tile 26 of 30 and 16 of 20 | `runs/signoff-2.rst`, Verification guide, Mutants |
-| coverage of the RTL | 90% of lines and of branches | both levels pass | `runs/signoff-2.rst` |
+| mutants caught | 26 of 30, 14 of 20 in control | on the mended RTL: cluster 25 of 30 and 16 of 20, the same five survivors, which change no output (proofs on their modules); tile 26 of 30 and 17 of 20 | `make check-cluster-function` at `bd9fd90`; `signoff run signoff/tile.toml --only coverage,mutants` at `bd9fd90`; Verification guide, Mutants |
+| coverage of the RTL | 90% of lines and of branches | on the mended RTL: cluster 98.6% of lines and 98.2% of branches, tile 98.7% and 99.1% | the same two runs at `bd9fd90` |
 | scan chains flushed, final netlists | every chain | tile 16 of 16 (1,461 to 1,462 flops, chained by clock branch); cluster 136 of 136 (top 8 of 1,068 to 1,069) | `make check-scan-tile`, `make check-scan-cluster` on the second pass |
 | flat timing across both levels | 0 | `func` at SS: setup -4.4 ps (`u_tile0`'s chain tail to `scan_out[10]`), hold -33.5 ps (`mask_data[11]`, counted from a reference at 695.0 ps where sign-off's is at 795.2 ps); `shift` at SS: setup +573.0 ps, hold -6.8 ps; `func` and `shift` at FF pass (hold +1.9 ps and +6.0 ps) (last route: `func` at SS setup -23.0 ps, hold -51.0 ps). The session now counts the port budgets from the top's registers, as the cluster level does, and has not been run on a layout since | `make flat-timing-func-SS` and the others on the netlists and SPEF of `runs/signoff-9.rst` at `89488ca`; reference change `665c828` |
 
