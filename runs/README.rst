@@ -514,7 +514,7 @@ not taken.
      - 55,614 core
    * - ``tile-route-7``, the mended RTL with the rail-end strap pairs, from an empty ``build/``; ECO running at landing
      - tile
-     - detailed route, 0 router violations after iteration 8; ECO started
+     - detailed route, 0 router violations after 8 iterations; ECO started
      - -11.3 (route's extraction, before the ECO)
      - -
      - -18.8 at FF (before the ECO)
