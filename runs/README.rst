@@ -512,9 +512,9 @@ not taken.
      - -
      - -
      - 55,614 core
-   * - ``tile-route-7``, the mended RTL with the rail-end strap pairs, from an empty ``build/``; ECO running at landing
+   * - ``tile-route-7``, the mended RTL with the rail-end strap pairs, from an empty ``build/``
      - tile
-     - detailed route, 0 router violations after 8 iterations; ECO started
+     - detailed route, 0 router violations after 8 iterations; the ECO stopped in its incremental global route (GRT-0232)
      - -11.3 (route's extraction, before the ECO)
      - -
      - -18.8 at FF (before the ECO)

@@ -61,10 +61,31 @@ extraction.
 Peaks come from a sampler of the processes' resident size every 30 s, and
 the router's own ``peak`` line.
 
+ECO stopped in its global route
+-------------------------------
+
+The ECO stage ran from 17:21. It split and resized the slow clock nets,
+padded hold behind the splits (90 delay buffers) and placed 1,247 new or
+resized cells legally, then took the wires off all 176,647 nets. Its
+incremental global route then stopped, at about 18:05:
+
+.. code-block:: text
+
+   eco: 1247 new or resized cells
+   eco: wires taken off 176647 nets
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Error: eco.tcl, 201 GRT-0232
+
+The same stage had passed on the previous RTL's route. The cause has not
+been traced. Two differences stand out. The global route stage sets layer
+adjustments of 0.4 on M2, 0.3 on M3 and 0.15 above, and runs 30 congestion
+iterations, while the ECO session's ``global_route -start_incremental`` sets
+neither. The five added strap pairs also take M2 to M5 via stacks on about
+400 rails each. The congestion report was not written.
+
 Not run yet
 -----------
 
-The ECO stage was running from 17:21 when this record was written. Its
-route, the swap stage, the final stage with its GDS and the three timing
-views, every sign-off check of the layout, and the cluster's layout on these
-views have not run on the mended RTL.
+The ECO's route, the swap stage, the final stage with its GDS and the three
+timing views, every sign-off check of the layout, and the cluster's layout
+on these views have not run on the mended RTL.

@@ -20,8 +20,9 @@ access that the reset repeats or delays reaches the word it names
 at 10 ns (`9cf6812`), and the power virus is averaged over the span in which
 all eight tiles compute (`1e9f7bf`, T33). Both levels are being laid out
 again from this RTL: the tile has been routed with no router violation
-(`runs/tile-route-7.rst`), and its ECO, final stage, views and whole run,
-and the cluster's layout, have not run yet. Every layout figure below
+(`runs/tile-route-7.rst`), but its ECO stage stopped in its incremental
+global route on congestion (GRT-0232), so its final stage, views and whole
+run, and the cluster's layout, have not run yet. Every layout figure below
 belongs to the previous RTL and its layouts.
 
 On the previous RTL the tile was signed off: its whole `signoff run` on the make chain's final
