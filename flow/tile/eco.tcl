@@ -30,10 +30,6 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# The global router follows every change from here on, so that each new or
-# changed net gets guides (the clock nets split below among them).
-global_route -start_incremental
-
 # Mend the clock nets whose sinks see a slow edge. The limit is 60 ps at TT,
 # and the flops' clock slew at SS is 5 to 15% above TT on this tree (the SRAM
 # clock pins' 50 to 60%), so 58 ps at SS on a flop and 80 ps on an SRAM stand
@@ -178,8 +174,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Take the wires off every signal and clock net and route the tile again on
-# the guides, the global route's own for the nets that stayed and new ones
-# for the changed nets. Rerouting only the changed nets failed three ways on
+# new guides for every net (below). Rerouting only the changed nets failed three ways on
 # this router: with every guide kept it assigned tracks on all 1.8 million
 # guides over the wires that stayed (71,243 violations at 60% of the first
 # iteration); with guides on the changed nets alone it left 63 pins
@@ -198,7 +193,19 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: wires taken off $cleared nets"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Route globally afresh, with the grt stage's layer adjustments and
+# congestion iterations, since every wire is off. An incremental global
+# route here (global_route -start_incremental before the edits and
+# -end_incremental after them) stopped on congestion (GRT-0232) once the
+# tile's rail ends had their own strap pairs: a session that starts from a
+# database has neither the adjustments nor the extra iterations that the
+# grt stage needed to leave no overflow.
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M6 0.15
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt -verbose
 
 # The route runs in a session of its own (eco_route.tcl), which loads only
 # this database, as the route stage does.
