@@ -24,6 +24,15 @@ set setup_before [sta::worst_slack -max -corner slow]
 set hold_before [sta::worst_slack -min -corner fast]
 puts [format "eco: routed, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
+# The global router follows every change from here on, so that the nets
+# that stay keep the grt stage's guides and each new or changed net gets
+# guides of its own (the clock nets split below among them). Started on the
+# routed database, it counts the routed wires as blockages and none of the
+# kept guides as demand (a trial with one buffer added read 410,325 tracks
+# of M2 with the grt stage's adjustments, against 919,952 in the grt stage,
+# and a demand of 4 on M3), so no layer adjustment is set here.
+global_route -start_incremental
+
 # record each cell's master, to find the new and resized cells afterwards
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -194,18 +203,28 @@ foreach net [$block getNets] {
 }
 puts "eco: wires taken off $cleared nets"
 
-# Route globally afresh, with the grt stage's layer adjustments and
-# congestion iterations, since every wire is off. An incremental global
-# route here (global_route -start_incremental before the edits and
-# -end_incremental after them) stopped on congestion (GRT-0232) once the
-# tile's rail ends had their own strap pairs: a session that starts from a
-# database has neither the adjustments nor the extra iterations that the
-# grt stage needed to leave no overflow.
-set_global_routing_layer_adjustment M2 0.4
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M6 0.15
-pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt -verbose
+# Route the changed nets on top of the kept guides. A full global route here
+# gave every net new guides, and the routed tile then read setup -42.2 ps,
+# hold -38.9 ps and 109 pins over the slew limit, against repairs made on
+# the old wires. The changed nets are routed around the old wires, which
+# count as blockages although they are off by now, so the router may leave
+# overflow against them that its rip-up does not clear (it stopped with
+# GRT-0232 there once). The overflow is read from the router's own final
+# congestion table and printed; the stage fails if the table is missing.
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $reports/eco_congestion.rpt -verbose
+set grt_text [utl::teeStringEnd]
+set overflow ""
+foreach line [split $grt_text \n] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> max_h max_v total]} {
+        set overflow $total
+    }
+}
+if {$overflow eq ""} {
+    error "eco: no final congestion table from the incremental global route"
+}
+puts "eco: incremental global route, total overflow $overflow"
 
 # The route runs in a session of its own (eco_route.tcl), which loads only
 # this database, as the route stage does.
