@@ -521,3 +521,30 @@ not taken.
      - 0
      - -
      - 55,614 core, 176,566 cells at global route
+   * - ``tile-eco-3``, ECO of the mended RTL with the changed nets routed incrementally on the kept guides, then swaps
+     - tile
+     - route, 0 router violations in 10 iterations, 93 min at 14 threads; final database and views
+     - 2.9 before swaps (ECO's extraction)
+     - 0
+     - -1.1 at FF before swaps, 4.0 after (swap session)
+     - 2 on M3 (incremental global route, against the old wires)
+     - in the tile's whole run
+     - 55,614 core, 177,786 cells
+   * - ``cluster-grt-4``, the top of the mended RTL on the tile's final views, to global route
+     - cluster
+     - global route, no overflow at 11.05%
+     - +15.3 (estimated wires)
+     - 0
+     - 5.1 at FF
+     - -
+     - -
+     - 550,000 die
+   * - ``signoff-10``, tile whole run on the final database of the mended RTL
+     - tile
+     - sign-off; slack passes in both modes at every corner; electrical fails on 2 pins of one net
+     - +10.0
+     - 0
+     - 4.0 at FF
+     - -
+     - passes
+     - 55,614 core

@@ -11,19 +11,26 @@ horizontal spine (`abt_cluster`), in ASAP7 at 937.5 MHz.
 
 ![Routed cluster with its eight tiles, M2 to M7](runs/cluster-route-7.png)
 
-**The current RTL has not been laid out, so neither level is signed off
-on it.** After the layouts below, two defects were mended in the RTL: an
-error stop no longer strands a packet that the broadcaster has begun to send,
-and a tile's `MEM_ADDR` now survives a core reset, so that a `MEM_DATA`
-access that the reset repeats or delays reaches the word it names
-(`b33b774`, review findings T31 and T32). `scan_en` is now timed in `shift`
-at 10 ns (`9cf6812`), and the power virus is averaged over the span in which
-all eight tiles compute (`1e9f7bf`, T33). Both levels are being laid out
-again from this RTL: the tile has been routed with no router violation
-(`runs/tile-route-7.rst`), but its ECO stage stopped in its incremental
-global route on congestion (GRT-0232), so its final stage, views and whole
-run, and the cluster's layout, have not run yet. Every layout figure below
-belongs to the previous RTL and its layouts.
+**Neither level is signed off on the current RTL.** After the layouts of
+the previous RTL, two defects were mended in it: an error stop no longer
+strands a packet that the broadcaster has begun to send, and a tile's
+`MEM_ADDR` now survives a core reset, so that a `MEM_DATA` access that the
+reset repeats or delays reaches the word it names (`b33b774`, review
+findings T31 and T32). `scan_en` is now timed in `shift` at 10 ns
+(`9cf6812`), and the power virus is averaged over the span in which all
+eight tiles compute (`1e9f7bf`, T33). The tile has been laid out again from
+this RTL, through its ECO to the final database and views
+(`runs/tile-route-7.rst`, `runs/tile-eco-3.rst`). Its whole run
+(`runs/signoff-10.rst`, at `407bb01`) passes setup and hold in both modes
+at every corner, DRC, LVS and the function checks, and fails on one net:
+two loads of `drain_row_data[64]` see 339.8 and 338.9 ps against the
+320 ps slew limit at SS (`signoff/pending`, `tile:electrical`). It was
+stopped before its power, IR, clock and constraint checks had ended, so the
+tile's power over the new window is not measured yet. The
+cluster has been built on the new tile to global route only
+(`runs/cluster-grt-4.rst`); its route, GDS and whole run have not run. The
+other layout figures below belong to the previous RTL and its layouts,
+where a row does not name a run of the current one.
 
 On the previous RTL the tile was signed off: its whole `signoff run` on the make chain's final
 database said **SIGNOFF PASS** (28 checks pass, none open), with setup
@@ -49,8 +56,8 @@ freeze) and changed since only by the mends of `b33b774`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile setup slack, SS, `func` | -53 ps at placement, 0 at sign-off | +4.2 ps at SS, passes at every corner in both modes; +2.7 ps after the first ECO, -5.5 ps on the second pass | `runs/signoff-6.rst`, whole run of the make chain at `1044f4f` (database of `dfb9823`) |
-| tile hold slack, FF | 0 | +3.1 ps at FF, +10.4 ps at TT, +21.0 ps at SS; -9.6 ps after the first ECO, -16.0 ps (117 endpoints) before any ECO | `runs/signoff-6.rst`, whole run of the make chain at `1044f4f` |
+| tile setup slack, SS, `func` | -53 ps at placement, 0 at sign-off | current RTL: +10.0 ps at SS, passing at every corner in both modes (`runs/signoff-10.rst` at `407bb01`); previous RTL: +4.2 ps at SS, passes at every corner in both modes; +2.7 ps after the first ECO, -5.5 ps on the second pass | `runs/signoff-6.rst`, whole run of the make chain at `1044f4f` (database of `dfb9823`) |
+| tile hold slack, FF | 0 | current RTL: +4.0 ps at FF, +14.5 ps at TT, +16.8 ps at SS (`runs/signoff-10.rst` at `407bb01`); previous RTL: +3.1 ps at FF, +10.4 ps at TT, +21.0 ps at SS; -9.6 ps after the first ECO, -16.0 ps (117 endpoints) before any ECO | `runs/signoff-6.rst`, whole run of the make chain at `1044f4f` |
 | cluster top setup and hold slack | as the tile | sign-off: setup +10.0 ps at SS, hold +6.0 ps at FF and +11.4 ps at SS, removal passing, in both modes at every corner (last run: hold -7.2 ps at SS at `opnd_data[254]`, -6.0 ps at FF at `drain_ready`, removal -5.6 ps in `shift` at `reg_rst_n`; second pass: setup -91.2 ps, hold -57.0 ps at FF, removal -132.2 ps) | `runs/signoff-9.rst`, whole run of the flow at `50bfd9c`; `runs/signoff-8.rst` |
 | die area | tile at most 56,700 um2, cluster at most 550,000 um2 | tile 260.928 x 217.080 um (56,642 um2), cluster 1,100 x 500 um (550,000 um2) | floorplan logs of the second pass (`make tile-floorplan`, `make cluster-floorplan`) |
 | sustained rate, `pair_cycles * lanes` | at most 65,536 | 2,048 x 32 = 65,536 | bench `+test=workload`, `signoff run --only bench` at `9c90b4f` |
@@ -103,6 +110,7 @@ Each change was judged at the stage named, short of a whole run of the cluster w
 
 | change | judged at | record |
 |---|---|---|
+| the tile ECO's changed nets routed incrementally on the kept guides, with the router's overflow allowed and read from its own table (2, on M3, against the old wires); a full global route there had given every net new guides | the routed tile's extraction: setup +2.9 ps and hold -1.1 ps before swaps, against -42.2 ps, -38.9 ps and 109 slew misses with new guides; sign-off of the final database | `runs/tile-eco-3.rst`, `runs/signoff-10.rst` |
 | an M5 strap pair halfway along each tile rail end that lies more than half a strap pitch beyond the last strap (five pairs, beside the banks, the K/V store and the east edge) | VDD solve on the placed tile of the mended RTL at about the windowed power: worst drop beside bank `dk1` 5.23 to 2.09 mV, points over 3 mV outside the clock gates 323 to 4; not yet in a whole run | `runs/tile-ir-1.rst` |
 | two more buffers on each scan input's way up its channel; the register regions padded in the ECO on the route's extraction to within 25 ps of the mean of all registers; the ECO's and swap stage's constraints read after the extraction; the reset repair extended to `reg_rst_n` | whole run of that route: every item of `slack`, `clocks` and `electrical` passes (hold +6.0 ps at FF, port skew 27.2 ps, no slew pin), with DRC, LVS, routing and IR | `runs/cluster-route-7.rst`, `runs/signoff-9.rst` |
 | each tile's scan net buffered at the mouth of its channel, the placer's buffers on it taken off; `reg_clk` kept 0.3 um clear of the register pins; the trunk's rule at three times each layer's minimum width; the ECO's slew repaired again on estimated wires | whole run of that route: setup passes everywhere (from -29.2 ps), DRC clean (from 6 markers), 0 router violations; new misses: 71 slew pins on the scan inputs, port skew, hold at three ports | `runs/cluster-route-6.rst`, `runs/signoff-8.rst` |
