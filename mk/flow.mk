@@ -103,21 +103,16 @@ tile-eco-swap: tile-eco
 
 # A buffer on each net whose far loads stay over the slew margin after the
 # swaps (flow/tile/eco_slew.tcl), the changed nets routed with every other
-# net's wires held (flow/tile/eco_slew_route.tcl), and the result extracted
-# and reported.
+# net's wires held (flow/tile/eco_slew_route.tcl), and the result extracted,
+# in rounds, since the new wires slow their neighbours (flow/tile/eco_slew.sh).
 .PHONY: tile-eco-slew
+ECO_SLEW_ROUNDS ?= 2
 tile-eco-slew: tile-eco-swap
 	@flow/stage.sh $(TILE_DIR)/eco_slew.hash $(TILE_DIR)/5_4_swap.odb $(TILE_DIR)/5_3_eco.spef $(TILE_SDC) \
-	    $(FLOW_COMMON) flow/tile/eco_slew.tcl flow/tile/eco_slew_route.tcl flow/tile/eco_slew_report.tcl \
-	    flow/tile/extract.tcl flow/tile/route_steps.tcl flow/tile/report_stage.tcl flow/tile/scan_enable_timing.tcl -- \
-	    bash -c 'set -o pipefail; $(OPENROAD_RUN) flow/tile/eco_slew.tcl 2>&1 | tee $(TILE_DIR)/logs/eco_slew.log \
-	        | grep -E "^(eco_slew|constraints):|Error|ERROR" && \
-	        $(OPENROAD_RUN) flow/tile/eco_slew_route.tcl 2>&1 | tee $(TILE_DIR)/logs/eco_slew_route.log \
-	            | grep -E "^(eco_slew|route):|Error|ERROR" && \
-	        EXTRACT_DB=$(TILE_DIR)/5_5_slew.odb EXTRACT_SPEF=$(TILE_DIR)/5_5_slew.spef \
-	            openroad -exit -no_splash flow/tile/extract.tcl > $(TILE_DIR)/logs/eco_slew_extract.log 2>&1 && \
-	        $(OPENROAD_RUN) flow/tile/eco_slew_report.tcl 2>&1 | tee $(TILE_DIR)/logs/eco_slew_report.log \
-	            | grep -E "^(eco_slew|constraints):|Error|ERROR"'
+	    $(FLOW_COMMON) flow/tile/eco_slew.sh flow/tile/eco_slew.tcl flow/tile/eco_slew_route.tcl \
+	    flow/tile/eco_slew_report.tcl flow/tile/extract.tcl flow/tile/route_steps.tcl flow/tile/report_stage.tcl \
+	    flow/tile/scan_enable_timing.tcl -- \
+	    flow/tile/eco_slew.sh $(ECO_SLEW_ROUNDS) $(FLOW_THREADS)
 
 # filler cells, the final database, its netlist, abstract and GDS
 tile-final: tile-eco-slew

@@ -7,6 +7,11 @@
 # of 320 ps. Each such net gets one buffer, placed half-way between the
 # driver and the far loads, which drives the far loads alone.
 #
+# The new wires couple to their neighbours: after the first round on the
+# mended RTL, the ten loads of a BUFx2 beside a new wire went from under
+# 300 ps to 325.6 ps. So the stage runs in rounds (mk/flow.mk), each on the
+# extraction of the one before.
+#
 # This session places the buffers and gives the changed nets new guides;
 # eco_slew_route.tcl routes them in a session of its own, as the other route
 # stages run (in this session the router crashed while it wrote its pin
@@ -14,18 +19,17 @@
 
 source flow/setup.tcl
 source flow/checks.tcl
-set in_db build/tile/5_4_swap.odb
-set out_db build/tile/5_5_slew_placed.odb
-if {[info exists ::env(ECO_SLEW_PLACED)]} {
-    set out_db $::env(ECO_SLEW_PLACED)
-}
+# the database and its extraction, and the database to write
+set in_db $::env(ECO_SLEW_IN)
+set in_spef $::env(ECO_SLEW_SPEF)
+set out_db $::env(ECO_SLEW_PLACED)
 read_db $in_db
 source flow/design_settings.tcl
 set ::clock_tree_built 1
 read_constraints flow/constraints/tile.sdc
 source flow/tile/scan_enable_timing.tcl
-read_spef -corner slow build/tile/5_3_eco.spef
-read_spef -corner fast build/tile/5_3_eco.spef
+read_spef -corner slow $in_spef
+read_spef -corner fast $in_spef
 set reports build/tile/reports
 if {[info exists ::env(ECO_SLEW_REPORTS)]} {
     set reports $::env(ECO_SLEW_REPORTS)
@@ -92,7 +96,14 @@ dict for {net_name far_names} $nets {
     }
     set master [get_property [get_cells -of_objects $driver] ref_name]
     if {![string match *_SL $master]} {
-        error "eco_slew: the driver of $net_name is $master, which the swap stage should have made fast"
+        # a driver of a slower flavour takes the fastest, which keeps its
+        # footprint and wires, and its net is looked at again in the next round
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base] || [$db findMaster ${base}SL] eq "NULL"} {
+            error "eco_slew: the driver of $net_name is $master, with no faster flavour"
+        }
+        [sta::sta_to_db_inst [get_cells -of_objects $driver]] swapMaster [$db findMaster ${base}SL]
+        puts "eco_slew: $net_name: its driver $master takes the fastest flavour"
+        continue
     }
     # the far loads: the violating ones, and each other load nearer to
     # their centre than to the driver
@@ -131,7 +142,7 @@ dict for {net_name far_names} $nets {
     incr index
 }
 if {$index == 0} {
-    puts "eco_slew: no pin over the margin, the database is written unchanged"
+    puts "eco_slew: no buffer added"
 }
 
 # legalise the new buffers alone

@@ -2,13 +2,13 @@
 
 source flow/setup.tcl
 source flow/checks.tcl
-read_db build/tile/5_5_slew.odb
+read_db $::env(ECO_SLEW_OUT)
 source flow/design_settings.tcl
 set ::clock_tree_built 1
 read_constraints flow/constraints/tile.sdc
 source flow/tile/scan_enable_timing.tcl
-read_spef -corner slow build/tile/5_5_slew.spef
-read_spef -corner fast build/tile/5_5_slew.spef
+read_spef -corner slow $::env(ECO_SLEW_SPEF)
+read_spef -corner fast $::env(ECO_SLEW_SPEF)
 set stage eco_slew
 source flow/tile/report_stage.tcl
 set over 0

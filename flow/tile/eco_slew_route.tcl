@@ -11,14 +11,8 @@
 # it routes, so held nets cannot simply be left without guides.
 
 source flow/setup.tcl
-set in_db build/tile/5_5_slew_placed.odb
-set out_db build/tile/5_5_slew.odb
-if {[info exists ::env(ECO_SLEW_PLACED)]} {
-    set in_db $::env(ECO_SLEW_PLACED)
-}
-if {[info exists ::env(ECO_SLEW_OUT)]} {
-    set out_db $::env(ECO_SLEW_OUT)
-}
+set in_db $::env(ECO_SLEW_PLACED)
+set out_db $::env(ECO_SLEW_OUT)
 set reports build/tile/reports
 if {[info exists ::env(ECO_SLEW_REPORTS)]} {
     set reports $::env(ECO_SLEW_REPORTS)

@@ -152,7 +152,8 @@ is no `tests/fixtures/`.
 | `make tile-place` | the tile from RTL through placement |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-views` | the tile's later stages: clock tree, global and detailed route, fill, GDS and abstract, and the Liberty view of each corner |
 | `make tile-eco-place`, `tile-eco` | slow clock nets, slew, setup and hold repaired on the routed tile's extracted wires, the new cells placed and every wire taken off; then the tile routed again from the guides, extracted and timed |
-| `make tile-eco-swap` | the last slew, setup and hold misses mended on the routed tile by threshold-voltage swaps, which keep every footprint and wire; `tile-final` reads its database |
+| `make tile-eco-swap` | the last slew, setup and hold misses mended on the routed tile by threshold-voltage swaps, which keep every footprint and wire |
+| `make tile-eco-slew` | a buffer on each net whose far loads stay over the slew margin after the swaps, its changed nets routed with every other net's wires held as fixed shapes; `tile-final` reads its database |
 | `make tile-cts-views` | early views of the tile from its clock tree database, for trials of the top before the tile is routed; the cluster's flow itself uses the final abstract and views of `make tile-final` and `make tile-views` |
 | `make cluster-place` | the cluster from RTL through placement |
 | `make cluster-cts`, `cluster-grt`, `cluster-route`, `cluster-eco`, `cluster-swap`, `cluster-final` | the cluster's later stages: clock tree, global route, the first iterations of the detailed route, the ECO's repair and route to the end, threshold-voltage swaps, and the GDS with the eight tiles |
