@@ -76,7 +76,7 @@ freeze) and changed since only by the mends of `b33b774`.
 
 One item is open for a reason in the tool: sign-off's `mutants` check
 cannot decide the cluster's five surviving mutants, at its patience of 4 or
-with signoff 1.6d at the configuration's own (last tried at `7f9ea32`, 1,104 s at 4 jobs, `signoff run --only mutants`, with the same five survivors), because its equivalence proof
+with signoff 1.6d at the configuration's own (last tried at `773b65d`, 944 s at 4 jobs, `signoff run --only mutants`, with the same five survivors), because its equivalence proof
 gives up at this size. The project's own k-induction proofs on the
 survivors' modules stand in for it (`doc/verification.rst`, Mutants), and
 the row stays in `signoff/pending`.
