@@ -548,3 +548,30 @@ not taken.
      - -
      - passes
      - 55,614 core
+   * - ``tile-eco-4``, slew ECO on the swapped database: a buffer on each net over the margin, its nets routed with every other wire held
+     - tile
+     - two rounds, 8 and 2 nets routed to 0 violations; final database and views
+     - 8.1 (flow, slew ECO's extraction)
+     - 0
+     - 4.0 at FF
+     - 0 (incremental)
+     - not judged (the whole run did not end)
+     - 55,614 core, 177,791 cells
+   * - ``cluster-route-8``, the top of the mended RTL routed and through its ECO on the tile views before the slew ECO; lost before extraction
+     - cluster
+     - ECO's route, 0 router violations after iteration 9; killed for memory in its extraction
+     - +10.0 (estimated, after the ECO's repair)
+     - -
+     - +10.0 (estimated)
+     - -
+     - -
+     - 550,000 die
+   * - ``tile-route-8``, the tile built again from an empty ``build/`` on a new machine
+     - tile
+     - detailed route, 0 router violations after 8 iterations in 135 min; the ECO's route
+     - -9.4 (route's extraction, before the ECO)
+     - -
+     - -17.9 at FF (before the ECO)
+     - 0
+     - -
+     - 55,614 core, 176,570 cells at global route

@@ -131,8 +131,12 @@ hold +4.0 ps). The buffered paths run register to register inside the tile
 (a timing search from the inputs and to the outputs through six of the
 eight pins over the margin in round 1 found no path; the others were not
 searched), but the tile's slow timing view changed
-after the first round all the same; its cause was not traced. Sign-off of
-the final database: ``runs/signoff-11.rst``.
+after the first round all the same; its cause was not traced. The whole
+sign-off run of the final database was started, and had passed lock, size,
+design, structure, bench, coverage, equiv, crossings, grid, lvs, placement
+and mutants, when its machine was replaced and the build folder was lost;
+the run has no verdict and no report was kept. The tile was then built
+again from an empty ``build/`` (``runs/tile-route-8.rst``).
 
 Not done
 --------

@@ -18,19 +18,28 @@ strands a packet that the broadcaster has begun to send, and a tile's
 reset repeats or delays reaches the word it names (`b33b774`, review
 findings T31 and T32). `scan_en` is now timed in `shift` at 10 ns
 (`9cf6812`), and the power virus is averaged over the span in which all
-eight tiles compute (`1e9f7bf`, T33). The tile has been laid out again from
-this RTL, through its ECO to the final database and views
-(`runs/tile-route-7.rst`, `runs/tile-eco-3.rst`). Its whole run
-(`runs/signoff-10.rst`, at `407bb01`) passes setup and hold in both modes
-at every corner, DRC, LVS and the function checks, and fails on one net:
-two loads of `drain_row_data[64]` see 339.8 and 338.9 ps against the
-320 ps slew limit at SS (`signoff/pending`, `tile:electrical`). It was
-stopped before its power, IR, clock and constraint checks had ended, so the
-tile's power over the new window is not measured yet. The
-cluster has been built on the new tile to global route only
-(`runs/cluster-grt-4.rst`); its route, GDS and whole run have not run. The
-other layout figures below belong to the previous RTL and its layouts,
-where a row does not name a run of the current one.
+eight tiles compute (`1e9f7bf`, T33). The tile has been laid out from this
+RTL through its ECO, its swaps and a slew ECO to the final database and
+views (`runs/tile-route-7.rst`, `runs/tile-eco-3.rst`,
+`runs/tile-eco-4.rst`). The whole run of the database before the slew ECO
+(`runs/signoff-10.rst`, at `407bb01`) passed setup and hold in both modes
+at every corner, DRC, LVS and the function checks, and failed on one net:
+two loads of `drain_row_data[64]` saw 339.8 and 338.9 ps against the 320 ps
+slew limit at SS. The slew ECO buffers such nets on the routed database; on
+its own extraction the flow read no pin over the limit, setup +8.1 ps and
+hold +4.0 ps (`runs/tile-eco-4.rst`, at `fb95b54`). The whole run of that
+database did not end: its machine was replaced and the build folder lost.
+The tile is being built again from an empty build (`runs/tile-route-8.rst`,
+at `532e4f2`); its stages to the clock tree repeated the earlier figures
+exactly, its global route did not, and the build has reached the ECO's
+route. No sign-off run on the current RTL has yet measured the tile's power
+over the new window, its IR or its clocks, and `tile:electrical` stays in
+`signoff/pending`. The cluster was built on the earlier tile views through
+its route and ECO (`runs/cluster-grt-4.rst`, `runs/cluster-route-8.rst`),
+and that build was lost before its extraction; its GDS and whole run on the
+current RTL have not run. The other layout figures below belong to
+the previous RTL and its layouts, where a row does not name a run of the
+current one.
 
 On the previous RTL the tile was signed off: its whole `signoff run` on the make chain's final
 database said **SIGNOFF PASS** (28 checks pass, none open), with setup
@@ -110,6 +119,7 @@ Each change was judged at the stage named, short of a whole run of the cluster w
 
 | change | judged at | record |
 |---|---|---|
+| a buffer half-way to the far loads of each net still over the 300 ps slew margin after the swaps, the changed nets routed with every other net's wires held as fixed shapes, in two rounds on each other's extraction | the flow's timing on the last round's extraction: no pin over 320 ps (from 2), setup +8.1 ps, hold +4.0 ps; its whole run did not end | `runs/tile-eco-4.rst` |
 | the tile ECO's changed nets routed incrementally on the kept guides, with the router's overflow allowed and read from its own table (2, on M3, against the old wires); a full global route there had given every net new guides | the routed tile's extraction: setup +2.9 ps and hold -1.1 ps before swaps, against -42.2 ps, -38.9 ps and 109 slew misses with new guides; sign-off of the final database | `runs/tile-eco-3.rst`, `runs/signoff-10.rst` |
 | an M5 strap pair halfway along each tile rail end that lies more than half a strap pitch beyond the last strap (five pairs, beside the banks, the K/V store and the east edge) | VDD solve on the placed tile of the mended RTL at about the windowed power: worst drop beside bank `dk1` 5.23 to 2.09 mV, points over 3 mV outside the clock gates 323 to 4; not yet in a whole run | `runs/tile-ir-1.rst` |
 | two more buffers on each scan input's way up its channel; the register regions padded in the ECO on the route's extraction to within 25 ps of the mean of all registers; the ECO's and swap stage's constraints read after the extraction; the reset repair extended to `reg_rst_n` | whole run of that route: every item of `slack`, `clocks` and `electrical` passes (hold +6.0 ps at FF, port skew 27.2 ps, no slew pin), with DRC, LVS, routing and IR | `runs/cluster-route-7.rst`, `runs/signoff-9.rst` |
