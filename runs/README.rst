@@ -568,10 +568,10 @@ not taken.
      - 550,000 die
    * - ``tile-route-8``, the tile built again from an empty ``build/`` on a new machine
      - tile
-     - detailed route, 0 router violations after 8 iterations in 135 min; the ECO's route
-     - -9.4 (route's extraction, before the ECO)
-     - -
-     - -17.9 at FF (before the ECO)
+     - ECO's route, 0 router violations after 8 iterations; swaps; 2 slew pins left for the slew ECO, which had not ended
+     - -3.9 (ECO's extraction; -9.4 on the route's)
+     - -4
+     - 7.4 at FF after swaps (1.5 before, -17.9 on the route's extraction)
      - 0
      - -
-     - 55,614 core, 176,570 cells at global route
+     - 55,614 core, 177,767 cells after the ECO

@@ -34,6 +34,17 @@ From the make log (``build/tile/logs``):
    eco: 177 delay buffers behind split clock buffers
    eco: 1225 new or resized cells
    eco: incremental global route, total overflow 0
+   route: iteration 0 left 39114 violations
+   route: iteration 1 left 8334 violations
+   route: iteration 2 left 7128 violations
+   route: iteration 3 left 155 violations
+   route: iteration 7 left 0 violations
+   eco: after, setup -3.9 ps, hold 1.5 ps
+   eco: setup -3.9 ps, tns -4 ps, hold 1.5 ps, cells 177767 (40327 buffers and inverters, 23384 flops), SLVT 27.9%
+   eco_swap: before, setup -3.9 ps, hold 1.5 ps, 16 pins over 320 ps
+   eco_swap: 9 cells to the fastest flavour for setup
+   eco_swap: 1 cells to a slower flavour for hold, 0 endpoints still under 0 ps
+   eco_swap: after, setup -1247.6 ps, hold 7.4 ps, 2 pins over 320 ps
 
 Synthesis, floorplan, placement and the clock tree gave the figures of
 ``runs/tile-route-7.rst`` to the last digit. The global route stage did
@@ -49,7 +60,19 @@ database from the earlier build's, and its figures are this build's own.
 The route's extraction before the ECO read setup -9.4 ps and hold -17.9 ps
 (the earlier build: -11.3 ps and -18.8 ps). The ECO moved loads of 10
 clock nets behind 12 split buffers, upsized one SRAM bank's clock gate and
-four leaf buffers, and put 177 delay buffers behind the splits.
+four leaf buffers, and put 177 delay buffers behind the splits. Its route ended with no violation after 8 iterations,
+and its extraction read setup -3.9 ps (4 ps in all) and hold +1.5 ps, with
+16 pins over the slew limit; the earlier build read +2.9 ps and -1.1 ps.
+The swap stage gave nine cells the fastest flavour for setup and one a
+slower flavour for hold, and left hold at +7.4 ps and two pins over the
+limit, which the slew ECO stage is for. The setup figure that the swap
+session prints after its swaps (-1,247.6 ps) is the artefact described in
+``runs/tile-eco-3.rst``; the slew stage's report, in a session of its own,
+gives the database's setup.
+
+The build was stopped here, at landing, with the slew ECO stage running:
+the slew ECO, the final stage, the views and the tile's whole run have not
+run on this build.
 
 Wall time and memory
 --------------------
@@ -78,4 +101,10 @@ Wall time and memory
    * - ECO: extraction, repair, legalisation, wires off, incremental global
        route
      - 10 min (to 09:59)
+     - not taken
+   * - ECO's route, 8 iterations, 14 threads
+     - 100 min (09:59 to 11:39)
+     - 35.1 GB (router)
+   * - extraction, report, swap stage
+     - 13 min (to 11:52)
      - not taken
