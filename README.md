@@ -29,12 +29,13 @@ slew limit at SS. The slew ECO buffers such nets on the routed database; on
 its own extraction the flow read no pin over the limit, setup +8.1 ps and
 hold +4.0 ps (`runs/tile-eco-4.rst`, at `fb95b54`). The whole run of that
 database did not end: its machine was replaced and the build folder lost.
-The tile is being built again from an empty build (`runs/tile-route-8.rst`,
-at `532e4f2`); its stages to the clock tree repeated the earlier figures
-exactly, its global route did not, and it has been built through the ECO
-(setup -3.9 ps and hold +1.5 ps on its extraction) and the swaps (hold
-+7.4 ps, two pins over the slew limit), up to the slew ECO. No sign-off run on the current RTL has yet measured the tile's power
-over the new window, its IR or its clocks, and `tile:electrical` stays in
+The tile was built again from an empty build (`runs/tile-route-8.rst`, at
+`532e4f2`): its stages to the clock tree repeated the earlier figures
+exactly, its global route did not, and it was built through the ECO (setup
+-3.9 ps and hold +1.5 ps on its extraction) and the swaps (hold +7.4 ps,
+two pins over the slew limit), and stopped in the slew ECO. No sign-off
+run on the current RTL has yet measured the tile's power over the new
+window, its IR or its clocks, and `tile:electrical` stays in
 `signoff/pending`. The cluster was built on the earlier tile views through
 its route and ECO (`runs/cluster-grt-4.rst`, `runs/cluster-route-8.rst`),
 and that build was lost before its extraction; its GDS and whole run on the
